@@ -81,22 +81,32 @@ would not close timing.
 
 A request for the ``k``-th unit from the master (the first unit is 0) carries
 the hop count ``k``. Each unit decrements the hop count of a request that it
-passes on and takes a request whose hop count is 0. The hop count field has 4
-bits, so one ring can hold up to 16 units.
+passes on and takes a request whose hop count is 0. A unit sends its own
+responses with hop count 0 and raises the hop count of every response that it
+passes on by one, so on a ring of four units a response from unit ``k``
+reaches the master with hop count ``3 - k``. The master must match a response
+to its request by this hop count together with the address, because the units
+share one register map and their responses can overtake one another. The hop
+count field has 4 bits, so one ring can hold up to 16 units.
 
 .. list-table::
    :header-rows: 1
 
    * - unit on the ring
      - hop count of its requests
+     - hop count of its responses at the master
    * - first
      - 0
+     - 3
    * - second
      - 1
+     - 2
    * - third
      - 2
+     - 1
    * - fourth
      - 3
+     - 0
 
 Each unit passes every word on in exactly two ring cycles and each link
 register adds one, so any frame goes round a ring of four units in 13 ring

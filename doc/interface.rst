@@ -171,7 +171,10 @@ A write of 1 to ``CONTROL.arm`` arms the unit, also when it is armed already
 (re-arm). It takes effect on one core edge ``E`` before the write's response
 leaves the unit. Arming clears the sequencer (level 0, count 0, triggered 0),
 sets every stage capturing with an empty buffer (write pointer and entry count
-0), and opens the stages' clock gates.
+0), and opens the stages' clock gates. It also clears every stage's freeze
+count and frozen state, so a re-arm while stages still count towards their
+freeze abandons the snapshot of the earlier trigger, and every stage captures
+afresh.
 
 The pipeline registers keep old values while the unit is disarmed, so fresh
 data reach each point of the pipeline only some cycles after ``E``:
@@ -311,7 +314,8 @@ Every word is on ``ring_out`` exactly two ring cycles after it was on
 ``ring_in``, unless the node takes it or replaces it as below. The node never
 stalls or drops a passing frame.
 
-- A response is forwarded untouched.
+- A response is forwarded with its hop count raised by one, and held at 15
+  once it gets there. Its other bits are unchanged.
 - A request with a hop count other than 0 is forwarded with the hop count
   decremented by one.
 - A request with a hop count of 0 is taken. Its two cycles leave ``ring_out``
@@ -320,14 +324,19 @@ stalls or drops a passing frame.
 
 A header that is not followed by a data word in the next cycle, and a data
 word that follows no header, are not frames. The node drops them, and
-``ring_out`` is idle in their cycles.
+``ring_out`` is idle in their cycles. This is what a node sees of a frame that
+a ring reset of the unit upstream cut after its header.
 
 The node answers at once, in this order of precedence: ``NOT_READY`` while the
 core domain is in reset, ``BUSY`` while it holds an earlier request, and
 ``BAD_REQUEST`` for an opcode other than read or write. Otherwise it holds the
 request, passes it to the core domain, and sends the response when the result
 has come back. A response header holds the request's opcode with bit 31 set,
-the status, a hop count of 0 and the request's address.
+the status, a hop count of 0 and the request's address. At the ring master
+the hop count of a response is therefore the number of units that it passed on
+the way, which tells the units apart. Responses from different units can
+arrive in any order, since a unit in reset answers at once while another waits
+for its core domain and for a gap.
 
 A held request's response goes into the first gap of two or more idle cycles
 on ``ring_in``: its header leaves in the first idle cycle of the gap and its
@@ -446,9 +455,11 @@ partial frame, and drops a held request and its response. A request that the
 core domain has already received may still take effect. The core domain keeps
 its configuration, arming and capture.
 
-A request held when either domain resets is answered at most once: with its
-result if that reached the ring domain first, with ``NOT_READY`` after a core
-reset, or not at all after a ring reset.
+A request that the core domain has completed is never executed again, however
+short a core reset that follows it. A request held when either domain resets
+is answered at most once: with its result if that reached the ring domain
+first, with ``NOT_READY`` after a core reset, or not at all after a ring
+reset.
 
 Where requests meet
 -------------------
@@ -471,6 +482,14 @@ Where requests meet
      - ``trig_out`` is still high for one cycle and ``STATUS.triggered`` is set; the stages stop at the disarm and do not freeze from it
    * - arm write while armed
      - a re-arm, as described under Arming
+   * - arm write while stages count towards their freeze after a trigger
+     - a re-arm: the counts and frozen states are cleared, every stage captures
+       afresh from edge ``E + 1``, and the earlier snapshot is abandoned
+   * - snapshot read after a re-arm or a core reset
+     - ``STAGE_STATUS.entries`` counts the entries written since; deeper
+       entries are from before and are returned as they are
+   * - core reset shortly after a request completed
+     - the request is not executed again
    * - ring request during a core reset
      - ``NOT_READY`` in its own two cycles; other frames pass
    * - request held when a reset starts

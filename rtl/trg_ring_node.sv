@@ -71,6 +71,7 @@ module trg_ring_node
   logic        send_now;
   logic        issue_now;
   logic        response_arrived;
+  logic [3:0]  passing_hops;
   logic [31:0] passing_header;
   logic [31:0] answer_header;
   logic [31:0] held_header;
@@ -161,9 +162,11 @@ module trg_ring_node
   assign hold_now = header_taken && !answer_now;
   assign send_now = hold_state == READY && !input_valid && !ring_in_valid;
 
-  assign passing_header = header_opcode[OPCODE_RESPONSE_BIT]
-                        ? input_data
-                        : {input_data[31:24], input_data[23:20] - 4'd1, input_data[19:0]};
+  // a response counts the nodes that it passes, so that the master can tell the units apart
+  assign passing_hops = header_opcode[OPCODE_RESPONSE_BIT]
+                      ? (input_data[23:20] == 4'hF ? 4'hF : input_data[23:20] + 4'd1)
+                      : input_data[23:20] - 4'd1;
+  assign passing_header = {input_data[31:24], passing_hops, input_data[19:0]};
   assign answer_header = {1'b1, header_opcode[2:0], answer_status, 8'h00, input_data[15:0]};
   assign held_header = {1'b1, request_write ? OPCODE_WRITE[2:0] : OPCODE_READ[2:0], response_status, 8'h00,
                         request_address};

@@ -275,8 +275,8 @@ package trg_model_pkg;
       if (arm) begin
         state.armed = 1'b1;
         state.arm_edge = n;
+        // a trigger raised on this edge still drives trig_out, but no stage takes it
         state.triggered = 1'b0;
-        state.trig = 1'b0;
         state.level = '0;
         state.count = '0;
         state.trig_edge = LONG_AGO;

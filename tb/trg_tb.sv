@@ -140,6 +140,7 @@ module trg_tb;
   longint expected_tap_edge [$];
   int expected_delay [$];
   int worst_latency = 0;
+  longint trigger_edges [$];
   realtime core_reset_low_time;
   realtime core_reset_high_time;
   logic comparators_known;
@@ -169,6 +170,14 @@ module trg_tb;
   int frames_passed;
   logic ring_rst_wanted;
   request first_after_reset;
+  int completed_requests;
+  int dropped_words;
+  int passing_response_hops [16];
+  int passing_request_hops [16];
+  int own_held_responses;
+  int own_immediate_status [16];
+  logic record_headers;
+  logic [31:0] recorded_headers [$];
 
   // clocks
 
@@ -273,6 +282,7 @@ module trg_tb;
     end
     if (trig_out) begin
       triggers_seen++;
+      trigger_edges.push_back(core_edge);
       if (expected_trigger.size() == 0) begin
         if (!allow_free_triggers) fail("trigger with no triggering packet outstanding");
       end else begin
@@ -357,6 +367,7 @@ module trg_tb;
     req.status = status;
     req.result = data;
     req.done = 1'b1;
+    if (req.held && status != STATUS_NOT_READY) completed_requests++;
     if (req.control) void'(model.finish_control(status == STATUS_OK && req.held, edge_before(ring_edge_time)));
     close_request(req);
   endfunction
@@ -409,6 +420,7 @@ module trg_tb;
     end
     if (!out_start) fail("immediate response without a header");
     check_response_header(req, out_data);
+    own_immediate_status[out_data[27:24]]++;
     second_status = out_data[27:24];
     if (not_ready == 2) expect_equal("status during core reset", out_data[27:24], STATUS_NOT_READY);
     else if (!(out_data[27:24] == STATUS_NOT_READY && not_ready == 1) &&
@@ -432,6 +444,7 @@ module trg_tb;
         (ring_reset_high_cycle < ring_reset_low_cycle || ring_cycle <= ring_reset_high_cycle + 2)) begin
       if (ring_cycle >= ring_reset_low_cycle + 2 && out_valid !== 1'b0) fail("ring_out_valid high during a ring reset");
       second_word = SEND_NONE;
+      completed_requests = 0;
       if (held_request != null) begin
         held_request.done = 1'b1;
         close_request(held_request);
@@ -453,6 +466,7 @@ module trg_tb;
       fail("ring_out word is unknown");
       return;
     end
+    if (record_headers && out_valid && out_start) recorded_headers.push_back(out_data);
 
     case (second_word)
       SEND_FORWARD_DATA: begin
@@ -512,6 +526,7 @@ module trg_tb;
       if (next.valid) fail("response placed in a gap of one idle cycle");
       if (!out_start) fail("response without a header");
       check_response_header(held_request, out_data);
+      own_held_responses++;
       second_status = out_data[27:24];
       second_owner = held_request;
       second_word = SEND_RESPONSE_DATA;
@@ -520,11 +535,21 @@ module trg_tb;
 
     if (!word.start) begin
       if (out_valid) fail("a data word without its header was passed on");
+      dropped_words++;
       return;
     end
 
+    // header without its data word
+    if (!next.valid || next.start) begin
+      if (out_valid) fail($sformatf("header %h without its data word left the node as %0b %h", word.data, out_start, out_data));
+      dropped_words++;
+      return;
+    end
+
+    // passing hop counts
     expected = word;
     if (word.data[31]) begin
+      if (word.data[23:20] != 4'hF) expected.data[23:20] = word.data[23:20] + 4'd1;
       second_word = SEND_FORWARD_DATA;
     end else if (word.data[23:20] != 0) begin
       expected.data[23:20] = word.data[23:20] - 4'd1;
@@ -536,36 +561,20 @@ module trg_tb;
     if (!(out_valid == expected.valid && out_start == expected.start && out_data == expected.data)) begin
       fail($sformatf("passing header changed: %0b %0b %h, expected %h", out_valid, out_start, out_data, expected.data));
       second_word = SEND_NONE;
+    end else if (word.data[31]) begin
+      passing_response_hops[word.data[23:20]]++;
+    end else begin
+      passing_request_hops[word.data[23:20]]++;
     end
   endfunction
 
   always @(negedge ring_clk) begin
     ring_word_t word;
+    ring_word_t header;
     request opening;
     ring_cycle++;
     ring_edge_time = $realtime - RING_PERIOD / 2;
     if (checking) check_ring_output(ring_out_valid, ring_out_start, ring_out_data);
-
-    // the header sampled at the last edge opens its request to the core
-    word = ring_history[(ring_cycle + RING_HISTORY - 1) % RING_HISTORY];
-    if (word.owner != null) opening = word.owner;
-    else opening = null;
-    if (opening != null && word.valid && word.start && word.data[23:20] == 0 &&
-        (word.data[31:28] == OPCODE_READ || word.data[31:28] == OPCODE_WRITE)) begin
-      if (opening.open || opening.done) opening = null;
-    end else begin
-      opening = null;
-    end
-    if (opening != null) begin
-      word.owner.open = 1'b1;
-      word.owner.header_time = ring_edge_time;
-      if (not_ready_class(ring_edge_time) != 0) begin
-        word.owner.optional = 1'b1;
-        word.owner.not_ready_allowed = 1'b1;
-      end
-      open_requests.push_back(word.owner);
-      if (word.owner.control) model.start_control(word.owner.data[0]);
-    end
 
     if (ring_rst_wanted != ring_rst_n) begin
       if (ring_rst_wanted) ring_reset_high_cycle = ring_cycle + 1;
@@ -586,6 +595,26 @@ module trg_tb;
     ring_in_valid = word.valid;
     ring_in_start = word.start;
     ring_in_data = word.data;
+
+    // the header sampled at the last edge opens its request to the core once its data word follows
+    header = ring_history[(ring_cycle + RING_HISTORY - 1) % RING_HISTORY];
+    opening = header.owner;
+    if (opening != null && header.valid && header.start && header.data[23:20] == 0 && word.valid && !word.start &&
+        (header.data[31:28] == OPCODE_READ || header.data[31:28] == OPCODE_WRITE)) begin
+      if (opening.open || opening.done) opening = null;
+    end else begin
+      opening = null;
+    end
+    if (opening != null) begin
+      opening.open = 1'b1;
+      opening.header_time = ring_edge_time;
+      if (not_ready_class(ring_edge_time) != 0) begin
+        opening.optional = 1'b1;
+        opening.not_ready_allowed = 1'b1;
+      end
+      open_requests.push_back(opening);
+      if (opening.control) model.start_control(opening.data[0]);
+    end
   end
 
   // ring transactions
@@ -911,6 +940,159 @@ module trg_tb;
     expect_trigger_from(trigger_tap + 3, 31);
     wait_trigger(60);
     disarm();
+
+    rearm_while_counting();
+    rearm_on_trigger();
+  endtask
+
+  function automatic tap_t trigger_packet();
+    tap_t packet;
+    packet = random_tap();
+    packet.valid[3] = 1'b1;
+    return place_field(packet, 3, 8, 32'hC0FF_EE03);
+  endfunction
+
+  function automatic logic fired_on(longint trigger_edge);
+    foreach (trigger_edges[i]) begin
+      if (trigger_edges[i] == trigger_edge) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a re-arm while the stages count towards their freeze abandons that snapshot
+  task automatic rearm_while_counting();
+    int counts [2];
+    int stage_list [2];
+    int offsets [2];
+    tap_t packet;
+    longint packet_tap;
+    longint first_trigger;
+    longint header_edge;
+    logic [31:0] result;
+    logic [127:0] entry;
+    int flag_depth;
+
+    counts = '{255, 200};
+    stage_list = '{3, 5};
+    offsets = '{31, 0};
+    for (int s = 0; s < STAGES; s++) set_stage(s, 0, 0);
+    set_stage(3, 0, 31, 4, 1, 6);
+    set_comparator(3, 0, 8, 32'hC0FF_EE03, 32'hFFFF_FFFF);
+    set_level(0, vector_bit(3, 0), vector_bit(3, 0), 1);
+    write_register(ADDR_SEQUENCE, 0);
+    tap_mode = TAPS_RANDOM;
+
+    foreach (counts[c]) begin
+      write_register(ADDR_POST_TRIGGER, counts[c]);
+      arm();
+      core_cycles(300);
+      packet_tap = core_edge + 2;
+      inject(packet_tap, trigger_packet());
+      expect_trigger_from(packet_tap, 0);
+      wait_trigger(40);
+      first_trigger = trigger_edges[$];
+
+      // re-arm about 100 cycles after the trigger
+      core_cycles(85);
+      header_edge = core_edge;
+      arm();
+      read_register(ADDR_STATUS, result);
+      expect_equal("triggered after a re-arm", result[1], 0);
+      expect_equal("frozen stages after a re-arm", result[15:8], 0);
+      read_register(stage_config_address(3) + 1, result);
+      if (result[8:0] > core_edge - header_edge) fail($sformatf("%0d entries %0d cycles after a re-arm", result[8:0], core_edge - header_edge));
+
+      // every stage would have frozen from the first trigger by now
+      if (first_trigger + 400 > core_edge) core_cycles(int'(first_trigger + 400 - core_edge));
+      read_register(ADDR_STATUS, result);
+      expect_equal("triggered long after a re-arm", result[1], 0);
+      expect_equal("frozen stages long after a re-arm", result[15:8], 0);
+      expect_equal("capturing stages long after a re-arm", result[23:16], 8'hFF);
+
+      // second trigger
+      packet = trigger_packet();
+      packet_tap = core_edge + 2;
+      inject(packet_tap, packet);
+      expect_trigger_from(packet_tap, 0);
+      wait_trigger(40);
+      core_cycles(counts[c] + 31 + 10);
+      read_register(ADDR_STATUS, result);
+      expect_equal("frozen stages after the second trigger", result[15:8], 8'hFF);
+      foreach (stage_list[i]) begin
+        flag_depth = counts[c] + offsets[i];
+        if (flag_depth < BUFFER_DEPTH) begin
+          read_register(snapshot_address(stage_list[i], flag_depth, 3), result);
+          expect_equal("trigger flag at count + offset", result[30], 1);
+        end
+        if (flag_depth + 4 < BUFFER_DEPTH) begin
+          for (int w = 0; w < 4; w++) begin
+            read_register(snapshot_address(stage_list[i], flag_depth + 4, w), result);
+            entry[32 * w +: 32] = result;
+          end
+          expect_equal("triggering packet at count + offset + 4", entry[123:0], model.entry_of(packet, stage_list[i]) & {124{1'b1}});
+        end
+      end
+      disarm();
+    end
+  endtask
+
+  // re-arms around a trigger T, first far from it to measure the latency from the write to E, then aimed
+  // at E - T = 1, 0 and -1 until E has fallen on T and on T + 1. With a count and offset of 0, a second
+  // trigger T2 leaves T2 - 1 - E entries, which gives E.
+  task automatic rearm_on_trigger();
+    request arming;
+    longint trigger_tap;
+    longint second_tap;
+    longint arm_edge;
+    logic [31:0] result;
+    int hits [2];
+    int latency;
+    int lead;
+
+    for (int s = 0; s < STAGES; s++) set_stage(s, 0, 0);
+    write_register(ADDR_POST_TRIGGER, 0);
+    allow_free_triggers = 1'b1;
+    tap_mode = TAPS_RANDOM;
+    hits = '{0, 0};
+    latency = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (hits[0] > 0 && hits[1] > 0) break;
+      arm();
+      core_cycles(40);
+      ring_cycles(1);
+      trigger_edges.delete();
+      arming = make_request(OPCODE_WRITE, ADDR_CONTROL, 1);
+      if (i == 0) lead = 4;
+      else if (i == 1) lead = latency + 3;
+      else lead = latency - 5 + (i % 3) - 1;
+      trigger_tap = core_edge + lead;
+      inject(trigger_tap, trigger_packet());
+      wait_request(arming);
+      read_register(ADDR_STATUS, result);
+      expect_equal("triggered after a re-arm", result[1], 0);
+      expect_equal("frozen stages after a re-arm", result[15:8], 0);
+      expect_equal("capturing stages after a re-arm", result[23:16], 8'hFF);
+
+      core_cycles(40);
+      second_tap = core_edge + 2;
+      inject(second_tap, trigger_packet());
+      expect_trigger_from(second_tap, 0);
+      wait_trigger(40);
+      core_cycles(3);
+      read_register(stage_config_address(3) + 1, result);
+      arm_edge = second_tap + 5 - 1 - result[8:0];
+      expect_equal("trig_out from a trigger raised before the re-arm", fired_on(trigger_tap + 5), arm_edge >= trigger_tap + 5);
+      read_register(snapshot_address(3, result[8:0] - 1, 3), result);
+      expect_equal("start flag at depth entries - 1", result[31], 1);
+      if (arm_edge - trigger_tap - 5 == 0) hits[0]++;
+      if (arm_edge - trigger_tap - 5 == 1) hits[1]++;
+      if (i == 0) latency = int'(arm_edge - trigger_tap) + lead;
+      disarm();
+    end
+    $display("re-arm on the trigger edge %0d times, on the edge after it %0d times", hits[0], hits[1]);
+    if (hits[0] == 0) fail("no re-arm fell on the trigger edge");
+    if (hits[1] == 0) fail("no re-arm fell on the edge after the trigger");
+    allow_free_triggers = 1'b0;
   endtask
 
   // the triggering packet lies at depth count + 35 with offsets 31 - d
@@ -985,6 +1167,49 @@ module trg_tb;
       end
       disarm();
     end
+
+    stale_entries();
+  endtask
+
+  // a re-arm over full, frozen stages, and the earliest trigger
+  task automatic stale_entries();
+    logic [31:0] result;
+
+    read_register(ADDR_STATUS, result);
+    expect_equal("frozen stages before the re-arm", result[15:8], 8'hFF);
+    for (int s = 0; s < STAGES; s++) set_stage(s, 3 * s, 0, 7 - s, s, (s + 4) % 8);
+    write_register(ADDR_POST_TRIGGER, 0);
+    set_level(0, 0, 0, 1);
+    write_register(ADDR_SEQUENCE, 0);
+    allow_free_triggers = 1'b1;
+    tap_mode = TAPS_RANDOM;
+    arm();
+    wait_trigger(120);
+    core_cycles(4);
+    tap_mode = TAPS_IDLE;
+    read_register(ADDR_STATUS, result);
+    expect_equal("frozen stages after the earliest trigger", result[15:8], 8'hFF);
+
+    // the trigger is raised on E + 37, so the stages write on E + 3 to E + 38
+    for (int s = 0; s < STAGES; s++) begin
+      read_register(stage_config_address(s) + 1, result);
+      expect_equal("entries after the earliest trigger", result[8:0], 36);
+      read_register(snapshot_address(s, 35, 3), result);
+      expect_equal("start flag at depth entries - 1", result[31], 1);
+      read_register(snapshot_address(s, 0, 3), result);
+      expect_equal("trigger flag at depth 0", result[30], 1);
+    end
+
+    // a core reset empties every stage
+    reset_core(2);
+    ring_cycles(12);
+    for (int s = 0; s < STAGES; s++) begin
+      read_register(stage_config_address(s) + 1, result);
+      expect_equal("STAGE_STATUS after a core reset", result, 0);
+    end
+    read_register(ADDR_STATUS, result);
+    expect_equal("frozen stages after a core reset", result[15:8], 0);
+    allow_free_triggers = 1'b0;
   endtask
 
   // a write must leave every other register as it was
@@ -1194,12 +1419,234 @@ module trg_tb;
     read_register(ADDR_SEQUENCE, result);
     expect_equal("SEQUENCE", result, 2);
     if (frames_passed < 60) fail("too few passing frames checked");
+
+    ring_hop_counts();
+    same_address_responses();
+    lone_words();
+    own_answers();
+  endtask
+
+  task automatic send_word(logic start, logic [31:0] data);
+    send_queue.push_back(foreign_word(start, data));
+  endtask
+
+  // an idle cycle whose data bits are not zero, so that a node taking a lone header would pick them up
+  task automatic send_idle_carrying(logic [31:0] data);
+    ring_word_t word;
+    word = idle_word();
+    word.data = data;
+    send_queue.push_back(word);
+  endtask
+
+  task automatic drain_ring();
+    while (send_queue.size() > 0) ring_cycles(1);
+    ring_cycles(3);
+  endtask
+
+  // hop counts of passing frames
+  task automatic ring_hop_counts();
+    foreach (passing_response_hops[h]) begin
+      passing_response_hops[h] = 0;
+      passing_request_hops[h] = 0;
+    end
+    for (int hop = 0; hop < 16; hop++) begin
+      send_word(1'b1, {(hop % 2) ? 4'h9 : 4'hA, 4'(hop % 6), 4'(hop), 4'd0, 16'(random_word())});
+      send_word(1'b0, random_word());
+      if (hop > 0) begin
+        send_word(1'b1, {(hop % 2) ? OPCODE_WRITE : OPCODE_READ, 4'd0, 4'(hop), 4'd0, 16'(random_word())});
+        send_word(1'b0, random_word());
+      end
+      send_idle(hop % 2);
+    end
+    drain_ring();
+    for (int hop = 0; hop < 16; hop++) begin
+      if (passing_response_hops[hop] == 0) fail($sformatf("no response with hop count %0d passed", hop));
+      if (hop > 0 && passing_request_hops[hop] == 0) fail($sformatf("no request with hop count %0d passed", hop));
+    end
+  endtask
+
+  // own and passing responses on one address
+  task automatic same_address_responses();
+    request held;
+    logic [15:0] address;
+    logic [31:0] own_header;
+    logic [31:0] foreign_header;
+    int own;
+    int foreign;
+
+    address = snapshot_address(3, 5, 2);
+    own_header = {4'h9, STATUS_OK, 4'd0, 4'd0, address};
+    foreign_header = {4'h9, STATUS_OK, 4'd1, 4'd0, address};
+    recorded_headers.delete();
+    record_headers = 1'b1;
+    held = make_request(OPCODE_READ, address, 0);
+    send_word(1'b1, {4'h9, STATUS_OK, 4'd0, 4'd0, address});
+    send_word(1'b0, random_word());
+    wait_request(held);
+    drain_ring();
+    record_headers = 1'b0;
+    expect_equal("status of the own snapshot read", held.status, STATUS_OK);
+    own = 0;
+    foreign = 0;
+    foreach (recorded_headers[i]) begin
+      if (recorded_headers[i] == own_header) own++;
+      if (recorded_headers[i] == foreign_header) foreign++;
+    end
+    expect_equal("own responses with hop count 0", own, 1);
+    expect_equal("passing responses with hop count 1", foreign, 1);
+  endtask
+
+  // words that form no frame
+  task automatic lone_words();
+    request probe;
+    request held;
+    logic [31:0] result;
+    int dropped;
+
+    write_register(ADDR_SEQUENCE, 1);
+    dropped = dropped_words;
+
+    // requests for this unit, the last one right before a whole frame
+    send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd0, 4'd0, ADDR_CONTROL});
+    send_idle_carrying(32'h1);
+    send_idle(1);
+    send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd0, 4'd0, ADDR_SEQUENCE});
+    send_idle_carrying(32'h3);
+    send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd0, 4'd0, ADDR_SEQUENCE});
+    probe = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
+    wait_request(probe);
+    expect_equal("status of a frame behind a lone header", probe.status, STATUS_OK);
+    expect_equal("SEQUENCE read behind a lone header", probe.result, 1);
+
+    // data words alone and behind a frame
+    send_idle(1);
+    send_word(1'b0, 32'h0000_0003);
+    send_idle(1);
+    send_foreign_frame();
+    send_word(1'b0, 32'h0000_0003);
+    send_word(1'b0, 32'h0000_0001);
+    send_idle(2);
+
+    // foreign headers, a response and a request with hops left, the last two right before a frame
+    send_word(1'b1, {4'h9, STATUS_OK, 4'd2, 4'd0, 16'h0042});
+    send_idle(1);
+    send_word(1'b1, {OPCODE_READ, 4'd0, 4'd3, 4'd0, 16'h0043});
+    send_idle_carrying(32'h2);
+    send_word(1'b1, {4'hA, STATUS_BUSY, 4'd0, 4'd0, 16'h0044});
+    send_foreign_frame();
+    send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd1, 4'd0, ADDR_SEQUENCE});
+    probe = make_request(OPCODE_WRITE, ADDR_SEQUENCE, 2);
+    wait_request(probe);
+    expect_equal("status of a write behind a lone header", probe.status, STATUS_OK);
+    drain_ring();
+    expect_equal("dropped words", dropped_words - dropped, 10);
+
+    read_register(ADDR_CONTROL, result);
+    expect_equal("CONTROL after a lone write header", result, 0);
+    read_register(ADDR_SEQUENCE, result);
+    expect_equal("SEQUENCE after lone write headers", result, 2);
+
+    // dropped words between single idle cycles leave no gap for a held response
+    held = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
+    for (int f = 0; f < 5; f++) send_foreign_frame();
+    for (int i = 0; i < 6; i++) begin
+      send_idle(1);
+      send_word(i % 2 == 0, (i % 2 == 0) ? {4'h9, STATUS_OK, 4'(i), 4'd0, 16'h0045} : random_word());
+    end
+    send_foreign_frame();
+    wait_request(held);
+    expect_equal("status of a response held past dropped words", held.status, STATUS_OK);
+    drain_ring();
+  endtask
+
+  // own answers of every kind
+  task automatic own_answers();
+    request held;
+    request probe;
+    logic [31:0] result;
+    int held_before;
+    int immediate_before [16];
+
+    held_before = own_held_responses;
+    immediate_before = own_immediate_status;
+    held = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
+    probe = make_request(OPCODE_READ, ADDR_POST_TRIGGER, 0);
+    wait_request(held);
+    wait_request(probe);
+    expect_equal("status behind a held request", probe.status, STATUS_BUSY);
+    probe = make_request(4'h3, ADDR_SEQUENCE, 0);
+    wait_request(probe);
+    expect_equal("status of an unknown opcode", probe.status, STATUS_BAD_REQUEST);
+    fork
+      reset_core(40);
+      begin
+        core_cycles(20);
+        read_register(ADDR_SEQUENCE, result, STATUS_NOT_READY);
+      end
+    join
+    ring_cycles(12);
+    read_register(ADDR_SEQUENCE, result);
+    if (own_held_responses == held_before) fail("no held response checked");
+    if (own_immediate_status[STATUS_BUSY] == immediate_before[STATUS_BUSY]) fail("no BUSY answer checked");
+    if (own_immediate_status[STATUS_BAD_REQUEST] == immediate_before[STATUS_BAD_REQUEST]) fail("no BAD_REQUEST answer checked");
+    if (own_immediate_status[STATUS_NOT_READY] == immediate_before[STATUS_NOT_READY]) fail("no NOT_READY answer checked");
+  endtask
+
+  // core reset soon after a completed request, with an odd and an even count of completed requests. A
+  // pulse of one cycle may be missed, but only as a whole.
+  task automatic reset_after_request();
+    request last;
+    logic [31:0] result;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [15:0] other_address;
+    logic [31:0] other_value;
+    logic taken;
+    int phases [3];
+    int seen;
+
+    phases = '{0, 2, 5};
+    for (int control = 0; control < 2; control++) begin
+      address = control ? ADDR_CONTROL : ADDR_POST_TRIGGER;
+      value = control ? 32'h1 : 32'hA5;
+      other_address = control ? ADDR_POST_TRIGGER : ADDR_SEQUENCE;
+      other_value = control ? 32'h5A : 32'h2;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int length = 2; length > 0; length--) begin
+          foreach (phases[p]) begin
+            seen = triggers_seen;
+            write_register(other_address, other_value);
+            if ((completed_requests + 1) % 2 != parity) read_register(ADDR_STATUS, result);
+            last = make_request(OPCODE_WRITE, address, value);
+            while (!last.done) core_cycles(1);
+            expect_equal("status of the write before the reset", last.status, STATUS_OK);
+            core_cycles(phases[p]);
+            reset_core(length);
+            ring_cycles(12);
+
+            read_register(other_address, result);
+            taken = (result == 0);
+            if (!taken) expect_equal("register kept through a missed reset", result, other_value);
+            if (length > 1 && !taken) fail("a core reset of two cycles was missed");
+            read_register(ADDR_STATUS, result);
+            expect_equal("armed after a core reset", result[0], control && !taken);
+            read_register(address, result);
+            expect_equal("register written before a core reset", result, taken ? 0 : value);
+            write_register(ADDR_SEQUENCE, 1, (control && !taken) ? STATUS_ARMED : STATUS_OK);
+            if (control && !taken) disarm();
+            core_cycles(40);
+            if (triggers_seen != seen) fail("trigger after a core reset");
+          end
+        end
+      end
+    end
   endtask
 
   task automatic run_core_reset();
     request inflight;
     logic [31:0] result;
     int lengths [3];
+    reset_after_request();
     lengths = '{1, 2, 20};
     foreach (lengths[i]) begin
       for (int phase = 0; phase < 4; phase++) begin
@@ -1628,6 +2075,15 @@ module trg_tb;
     allow_free_triggers = 1'b0;
     first_after_reset = null;
     frames_passed = 0;
+    completed_requests = 0;
+    dropped_words = 0;
+    own_held_responses = 0;
+    record_headers = 1'b0;
+    foreach (passing_response_hops[h]) begin
+      passing_response_hops[h] = 0;
+      passing_request_hops[h] = 0;
+      own_immediate_status[h] = 0;
+    end
     ring_in_valid = 1'b0;
     ring_in_start = 1'b0;
     ring_in_data = '0;

@@ -71,7 +71,10 @@ Faults found in the specification work
 These faults were found by working cases through the plan and through
 Interface while the Specification was written. Those in the plan are fixed in
 the Specification or in Integration, and those in Interface in Interface.
-Where no bench run drives a case yet, the last column says so.
+Where no bench run drives a case yet, the last column says so. Faults 23 to
+26 were found by a later reading of the plan against the requirements, after
+the first sign-off. Each was worked through the design as it then stood and
+given a directed test.
 
 .. list-table::
    :header-rows: 1
@@ -99,14 +102,14 @@ Where no bench run drives a case yet, the last column says so.
      - A lone header after an upstream ring reset. A unit whose ring domain is reset in the cycle after it drove a header holds ``ring_out_valid`` low, so the next unit sees a header followed by an idle cycle. Interface, section Ring, does not say what a node does with it. A write to ``CONTROL`` with hop count 0, cut this way, could be executed with data 0 and disarm the next unit.
      - serious
      - Interface, section Ring, must state that a node drops a header that is not followed in the next cycle by a data word, and a data word that follows no header, leaving ``ring_out`` idle in their cycles. The two-cycle latency lets the node see the next cycle before it commits.
-     - No bench run drives a lone header or a lone data word yet. ``+test=resets`` resets the ring domain with frames in flight.
-     - fixed in Interface, not yet in the bench
+     - ``+test=ring_gaps``: lone headers for this unit with data bits set in the idle cycle behind them, a lone header right before a frame, lone and surplus data words, and lone foreign headers. Nothing is taken or forwarded, the next frame is served, and the registers keep their values. ``+test=resets`` resets the ring domain with frames in flight.
+     - fixed in Interface and in the bench
    * - 14
      - A re-arm meets a trigger. The last level advances on the edge at which a re-arm takes effect, or one edge earlier, so that the broadcast register is set on that edge. Arming empties every buffer, while the trigger sets ``STATUS.triggered`` and the broadcast starts the freeze count. Interface, section Where requests meet, covers a disarm on the trigger edge but not a re-arm, so the new capture may freeze after ``C + offset`` entries of a trigger from the previous arming.
      - serious
      - Interface must give the outcome. The one proposed is that ``trig_out`` still pulses, as it does at a disarm, that ``STATUS.triggered`` reads 0, and that neither the trigger nor a broadcast already in its register freezes the re-armed stages.
-     - ``+test=rearm`` re-arms while armed, but not on the trigger edge or the edge after it.
-     - fixed in Interface, not yet in the bench
+     - ``+test=rearm`` aims re-arms at the trigger edge and at the edge after it until each has been hit, and finds the arming edge from the start-flag entry.
+     - fixed in Interface and in the bench
    * - 15
      - Two status codes for one request. A write to ``STATUS`` (read-only) while armed is refused with ``ARMED`` by one rule of Interface, section Registers, and answered ``BAD_REQUEST`` by another. Writes to unmapped addresses and to the snapshot space while armed meet the same two rules.
      - minor
@@ -155,3 +158,27 @@ Where no bench run drives a case yet, the last column says so.
      - The rule holds for the layout, where each ``scan_out`` is the last flip-flop of its chain. Interface should except the scan outputs in the RTL.
      - The scan shift simulation through every chain.
      - fixed in Interface
+   * - 23
+     - A completed request runs again after a short core reset. The plan stretches the core's reset indication to the ring but says nothing of the core's own request receiver. If it starts from a cleared state while the ring still presents the last request, a one-cycle core reset just after an arm write lets the core take that write again, so the unit is armed with cleared configuration and refuses configuration writes.
+     - serious
+     - The request crosses as a toggle, and the core side takes the synchronized toggle as seen throughout the core reset and its 16-cycle indication, so only a toggle that moves afterwards is issued. No count decides it (Ring crossing, section Resets). Interface, section Resets, states that a completed request never runs again.
+     - ``+test=core_reset``: arm and configuration writes, each followed by core resets of one and two cycles at three phases, with odd and even numbers of completed requests before them.
+     - held in the design, now in the bench
+   * - 24
+     - Responses do not tell the units apart. The four units share one register map, responses pass untouched, and a unit in core reset answers at once while another waits for its core and a gap. Reads of one address in two units then return two responses with equal headers in either order, and the master pairs them wrongly.
+     - serious
+     - Each node raises the hop count of every response that it forwards by one (held at 15) and sends its own with 0, so the count at the master gives the unit (Interface, section Node behaviour; Integration, section Ring).
+     - ``+test=ring_gaps``: passing responses with every hop count, the unit's own held and immediate responses, and a read of one address while a foreign response to it passes.
+     - fixed in Interface and in the RTL
+   * - 25
+     - Old entries look like new ones after an early trigger. A trigger in the first cycle that the sequencer accepts freezes a stage after about 36 new entries, while the other 220 still hold the previous snapshot with their valid flags set. The plan gives the master no way to tell them apart, nor after a core reset.
+     - serious
+     - ``STAGE_STATUS.entries`` counts the entries written since arming, up to 256, and is cleared by arming and by a core reset. A depth at or beyond it holds an entry from before (Interface, section Snapshot readout).
+     - ``+test=freeze``: full, frozen stages re-armed with a count and offset of 0 and the earliest trigger give exactly 36 entries, with the start flag at depth 35, and a core reset clears every stage's count.
+     - held in the design, now in the bench
+   * - 26
+     - A re-arm during the post-trigger count is undefined. With a count of 255 and an offset of 31 a stage writes for 286 cycles after the trigger, and a re-arm in that time may either let the counts run on, so that the next trigger has no snapshot, or restart capture. The model and the RTL could take different readings.
+     - serious
+     - Arming clears every stage's freeze count and frozen state, so the earlier snapshot is abandoned and every stage captures afresh (Interface, sections Arming and Where requests meet).
+     - ``+test=rearm``: counts of 255 and 200, re-armed about 100 cycles after the trigger. No stage is frozen 400 cycles later, and a second trigger freezes every stage with the trigger flag and the packet at their depths.
+     - fixed in Interface; the design already did so

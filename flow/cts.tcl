@@ -88,9 +88,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # scan shift
-# scan_in has no minimum input delay in shift, so the first register of each chain is repaired for hold there
+# scan_in has no minimum input delay in shift, so the first register of each chain is repaired for hold there,
+# and the scan enable, which func holds at 0, is repaired for slew there too
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SDC_SHIFT)
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 read_constraints_on_tree
 detailed_placement

@@ -28,6 +28,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SDC_SHIFT)
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 read_constraints_on_tree
 detailed_placement

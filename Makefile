@@ -126,6 +126,88 @@ views: $(FINAL).odb $(FINAL).def $(BUILD)/$(DESIGN).gds
 	    sta -no_init -exit scripts/check_liberty.tcl > $(LOGS)/views_liberty.log 2>&1 || { tail -5 $(LOGS)/views_liberty.log; false; }
 	@grep -E " (pass|FAIL) " $(LOGS)/views_liberty.log
 
+# kit update
+# the reduced libraries and the scaled rc rules are derived from the installed kit into a platform folder of the
+# build, where the rest of the kit is linked, never copied
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_ECO := build/kit_eco
+KIT_ECO_PLATFORM := $(KIT_ECO)/platforms/asap7
+CHECK_KIT := python3 scripts/check_kit.py
+$(eval $(call content_stamp,kit_eco,scripts/derive_kit.py))
+
+.PHONY: kit-eco check-kit test-check-kit
+kit-eco: $(KIT_ECO_PLATFORM)/manifest.txt
+$(KIT_ECO_PLATFORM)/manifest.txt: $(STAMPS)/kit_eco
+	rm -rf $(KIT_ECO) && mkdir -p $(KIT_ECO_PLATFORM)
+	python3 scripts/derive_kit.py $(KIT_ECO_PLATFORM) > $(KIT_ECO)/derive_kit.log 2>&1 || { tail -5 $(KIT_ECO)/derive_kit.log; false; }
+	@for entry in $(KIT_PLATFORM)/* $(KIT_PLATFORM)/lib/* $(KIT_PLATFORM)/lib/NLDM/*; do \
+	    target=$(KIT_ECO_PLATFORM)/$${entry#$(KIT_PLATFORM)/}; \
+	    [ -e $$target ] || [ -L $$target ] || ln -s $$entry $$target; \
+	done
+	@tail -1 $(KIT_ECO)/derive_kit.log
+
+check-kit: $(KIT_ECO_PLATFORM)/manifest.txt
+	$(CHECK_KIT) --kit $(KIT_ECO_PLATFORM)
+
+# the check must refuse a kit that keeps one banned flop and one unscaled m3 value
+test-check-kit: $(KIT_ECO_PLATFORM)/manifest.txt
+	python3 tests/cases/faulty_kit.py --kit $(KIT_ECO_PLATFORM) --output $(KIT_ECO)/faulty
+	! $(CHECK_KIT) --kit $(KIT_ECO)/faulty > $(KIT_ECO)/faulty.check
+	grep "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib *FAIL" $(KIT_ECO)/faulty.check
+	grep "rcx_patterns.rules *FAIL" $(KIT_ECO)/faulty.check
+
+# the kit-update eco
+# it starts from the frozen routed database in a build folder of its own, and its result takes the clock-tree
+# stage's name there, so that the frozen flow's route steps and checks run on it unchanged under the new kit
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_HOME := $(abspath $(KIT_ECO))
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/4_2_repair.odb BUILD=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME)
+$(eval $(call content_stamp,eco,$(FINAL).odb $(KIT_ECO_PLATFORM)/manifest.txt $(SDC_FILES) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl))
+
+.PHONY: eco-place eco eco-views eco-signoff check-eco test-check-eco
+ifneq ($(BUILD),$(ECO_BUILD))
+eco-place: $(ECO_BUILD)/4_2_repair.odb
+$(ECO_BUILD)/4_2_repair.odb: $(STAMPS)/eco
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME) FROZEN_DATABASE=$(FINAL).odb $(PNR) -exit flow/eco.tcl \
+	    > $(ECO_BUILD)/logs/4_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/4_eco.log; false)
+	@grep -E "^signal wiring|^eco:|^banned cells left|^4_2_repair:" $(ECO_BUILD)/logs/4_eco.log
+endif
+
+# the rtl's synthesis under the updated kit is made beside it, as the reference of the eco's netlist
+eco: $(ECO_BUILD)/4_2_repair.odb
+	$(ECO_MAKE) synth gds
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+# the eco's own checks: no banned cell, the macros and the outline as frozen, and the floorplan and scan rules
+CHECK_ECO = python3 scripts/check_eco.py --frozen-def $(FINAL).def --banned $(KIT_ECO_PLATFORM)/banned_cells.txt
+check-eco: eco
+	$(CHECK_ECO) --def $(ECO_BUILD)/5_3_fill.def
+	FLOW_HOME=$(ECO_HOME) $(CHECK_FLOORPLAN) --def $(ECO_BUILD)/5_3_fill.def
+
+# the check must refuse the frozen layout, which holds banned cells, and an eco layout with one sram moved
+test-check-eco: eco
+	! $(CHECK_ECO) --def $(FINAL).def > $(ECO_BUILD)/frozen.check
+	grep "banned cells *FAIL" $(ECO_BUILD)/frozen.check
+	sed -e '0,/fakeram_256x128 + FIXED ( [0-9]*/s//&0/' $(ECO_BUILD)/5_3_fill.def > $(ECO_BUILD)/moved_sram.def
+	! $(CHECK_ECO) --def $(ECO_BUILD)/moved_sram.def > $(ECO_BUILD)/moved_sram.check
+	grep "macro placement *FAIL" $(ECO_BUILD)/moved_sram.check
+
+# the eco's whole sign-off run, then its own checks and the frozen design's scripts on the eco's layout
+ECO_SIGNOFF_SCRIPTS := check-kit test-check-kit check-eco test-check-eco
+eco-signoff: eco
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	for target in $(ECO_SIGNOFF_SCRIPTS); do \
+	    echo "== $$target"; $(SIGNOFF_MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	for target in check-vt clock-report gate-signoff; do \
+	    echo "== eco $$target"; $(ECO_MAKE) $$target || { echo "eco $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)
 

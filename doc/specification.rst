@@ -555,18 +555,44 @@ Kit update
 ----------
 
 After the frozen design passes sign-off, the kit bans the smallest-drive
-flip-flops (every ``DFF*x1`` and ``SDF*x1`` in L, R and SL), every four-input
-AOI and OAI cell (``AOI22``, ``AOI211``, ``AOI31``, ``OAI22``, ``OAI211`` and
-``OAI31`` in all drives, and the compound cells ``A2O1A1I`` and ``O2A1O1I``),
-and raises wire capacitance by 10% on M1 to M5. A script derives the reduced
-Liberty and the scaled parasitic rules from the installed kit into the build
-folder. The ECO is a scripted stage on the frozen routed database. It swaps or
-rebuilds every banned instance, repairs timing under the new kit, and
-legalizes and reroutes incrementally, with outline, pins and macro placement
-unchanged. It is signed off as ``trg_eco`` against the same limits, with the
-frozen layout as its reference and its own target of no banned instance. The
-frozen design keeps the setup and area margins given in Sizes and margins so
-that the ECO can absorb both.
+flip-flops and every four-input AOI and OAI cell, and raises wire capacitance
+by 10% on M1 to M5. The derivation script reads the rule from the libraries
+themselves. A flip-flop is a cell with an edge-triggered state, and each family
+with more than one drive loses its smallest (``DFFHQNx1``, ``DFFLQNx1``,
+``SDFHx1`` and ``SDFLx1`` in L, R and SL). The families with a single drive
+(``DFFASRHQNx1``, ``DFFHQx4``, ``DFFLQx4``) keep it, because banning it
+would remove the function. A four-input AOI or OAI cell is an inverted
+AND-OR or OR-AND of exactly four inputs: ``AOI22``, ``AOI211``, ``AOI31``,
+``OAI22``, ``OAI211`` and ``OAI31`` in every drive, and ``A2O1A1I`` and
+``O2A1O1I``. That is 20 cells in each threshold voltage. The script writes the
+reduced libraries, the setRC file and the extraction rules with the coupling
+and fringe capacitance of M1 to M5 times 1.10 into a platform folder of the
+build, where the rest of the installed kit is linked. Its own check compares
+every derived file with the kit's.
+
+The frozen design holds 9,236 ``SDFHx1`` flip-flops, 1,780 ``OAI22x1`` and one
+``AOI22x1``, and no other banned cell. The ECO is a scripted stage on the
+frozen routed database:
+
+- every banned flip-flop takes the x2 drive of its own family, which has the
+  same pins and is one site wider;
+- every four-input AOI or OAI cell becomes its non-inverting twin in x2
+  (``OA22x2``, ``AO22x2``) and an inverter of the same threshold voltage
+  beside it;
+- the grown and new cells are legalized, and setup, hold in both modes and
+  slew are repaired under the new libraries and wire capacitance;
+- the frozen flow's global route, detailed route and fill steps run
+  unchanged on the result.
+
+The resized flip-flops have new pin shapes, so every signal net is routed
+again, while the outline, the pins, the macros, the power grid and the clock
+tree's cells stay where they are. The RTL is unchanged, and its synthesis
+under the updated kit is the reference that the ECO's netlist is proved
+against. The ECO is signed off as ``trg_eco`` against the same limits, with
+the frozen layout as the start of its ``[frozen]`` table. The project's own
+check shows that no banned instance remains and that the macros and the
+outline are as frozen. The frozen design keeps the setup and area margins
+given in Sizes and margins so that the ECO can absorb both.
 
 Targets
 -------

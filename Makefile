@@ -89,12 +89,15 @@ routed-picture: $(FINAL).def
 
 # sign-off
 # the whole run of the sign-off command on the routed layout, then the project's own checks of the targets that it
-# does not measure; other checks join as make targets in SIGNOFF_SCRIPTS
+# does not measure; other checks join as make targets in SIGNOFF_SCRIPTS. The kit-update eco follows in the same way.
 # the checks are called through a variable of their own, because make -n runs every line that names $(MAKE)
 SIGNOFF_ARGS ?= -j 8
 SIGNOFF_SCRIPTS += check-floorplan check-vt clock-report
 SIGNOFF_MAKE = $(MAKE)
-signoff: $(NETLIST) $(FINAL).def $(BUILD)/$(DESIGN).gds
+.PHONY: signoff-frozen
+signoff: signoff-frozen eco-signoff
+
+signoff-frozen: $(NETLIST) $(FINAL).def $(BUILD)/$(DESIGN).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
@@ -128,7 +131,8 @@ views: $(FINAL).odb $(FINAL).def $(BUILD)/$(DESIGN).gds
 
 # kit update
 # the reduced libraries and the scaled rc rules are derived from the installed kit into a platform folder of the
-# build, where the rest of the kit is linked, never copied
+# build, where the rest of the kit is linked, never copied. Of the kit's other libraries only the macros' views
+# are linked, because the cells of the sram threshold voltage and the flop test views hold banned cells too.
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_ECO := build/kit_eco
 KIT_ECO_PLATFORM := $(KIT_ECO)/platforms/asap7
@@ -140,7 +144,7 @@ kit-eco: $(KIT_ECO_PLATFORM)/manifest.txt
 $(KIT_ECO_PLATFORM)/manifest.txt: $(STAMPS)/kit_eco
 	rm -rf $(KIT_ECO) && mkdir -p $(KIT_ECO_PLATFORM)
 	python3 scripts/derive_kit.py $(KIT_ECO_PLATFORM) > $(KIT_ECO)/derive_kit.log 2>&1 || { tail -5 $(KIT_ECO)/derive_kit.log; false; }
-	@for entry in $(KIT_PLATFORM)/* $(KIT_PLATFORM)/lib/* $(KIT_PLATFORM)/lib/NLDM/*; do \
+	@for entry in $(KIT_PLATFORM)/* $(KIT_PLATFORM)/lib/* $(KIT_PLATFORM)/lib/NLDM/fake*; do \
 	    target=$(KIT_ECO_PLATFORM)/$${entry#$(KIT_PLATFORM)/}; \
 	    [ -e $$target ] || [ -L $$target ] || ln -s $$entry $$target; \
 	done
@@ -215,11 +219,12 @@ include $(wildcard tools/*.mk)
 
 # the checks of every landing
 # sign-off's function checks on the sources, the flow through global placement with its checks, equivalence of
-# that netlist, the floorplan and scan targets on the placed design, and sign-off's early run on the placed DEF
+# that netlist, the floorplan and scan targets on the placed design, sign-off's early run on the placed DEF, and
+# the derived kit of the eco with its check
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_ARGS ?=
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow equivalence check-floorplan test-check-floorplan ci-early
+ci: ci-signoff ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_ONLY) $(SIGNOFF_CI_ARGS)

@@ -258,9 +258,16 @@ def main():
         folder = os.path.join(arguments.kit, "lib", "NLDM")
         names = {os.path.basename(path) for group, vt, corner, path in files}
         present = set(os.listdir(folder)) if os.path.isdir(folder) else set()
-        results.append(verdict("library set", names == present, "%d of %d libraries%s" % (
-            len(names & present), len(names), ", extra " + " ".join(sorted(present - names)) if present - names
-            else "")))
+
+        # the macros' views may stand beside them as links into the kit, and nothing else may
+        macro_links = {name for name in present - names if not name.startswith("asap7sc7p5t_") and
+                       os.path.islink(os.path.join(folder, name)) and
+                       os.path.realpath(os.path.join(folder, name)) ==
+                       os.path.realpath(os.path.join(arguments.platform, "lib", "NLDM", name))}
+        extra = present - names - macro_links
+        results.append(verdict("library set", names <= present and not extra, "%d of %d libraries, %d macro views "
+                               "linked from the kit%s" % (len(names & present), len(names), len(macro_links),
+                                                        ", extra " + " ".join(sorted(extra)) if extra else "")))
         jobs = []
         for group, vt, corner, path in files:
             derived = os.path.join(folder, os.path.basename(path))

@@ -238,5 +238,13 @@ an edge, and each timing model reads in OpenSTA with exactly the pins of the
 pin order as its ports. On the current layout these are 2,289 pins on the
 south edge and 105 on the north edge.
 
+``make eco-views`` writes the same set for the kit-update ECO into
+``build/trg_eco/views``, from the ECO's routed database under the updated
+kit: its timing models are characterized with the reduced libraries, and its
+parasitics come from the extraction rules with the higher M1 to M5
+capacitance. The abstract and the pin order of the ECO equal those of the
+frozen design, so the chip takes the ECO's views in place of the frozen ones
+without a change to its floorplan or wiring.
+
 The SRAM macro has only a typical timing view and is timed with a 10% derate.
 Every figure in the timing models that rests on it is an estimate.

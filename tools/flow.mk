@@ -31,9 +31,12 @@ $(BUILD)/3_5_place.odb: $(STAMPS)/place
 $(BUILD)/3_5_place.def: $(BUILD)/3_5_place.odb
 
 # clock trees, hanging the sram clocks on them, timing repair at both corners
+# in the eco's build folder this stage is the eco's own, which starts from the frozen routed database
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/4_2_repair.odb: $(STAMPS)/cts
 	$(PNR) -exit flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; false)
 	@grep -E "CTS-0901|^sram clock|^4_2_repair:" $(LOGS)/4_cts.log
+endif
 
 # global route, judged before the detailed route
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route

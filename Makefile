@@ -29,9 +29,9 @@ all: place check-floorplan
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a step reruns on new content and never on
-# a new date alone
+# a new date alone; a third argument puts it in another folder than the build's own
 define content_stamp
-$(STAMPS)/$(1): $(2) FORCE
+$(or $(3),$(STAMPS))/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -133,17 +133,22 @@ views: $(FINAL).odb $(FINAL).def $(BUILD)/$(DESIGN).gds
 # the reduced libraries and the scaled rc rules are derived from the installed kit into a platform folder of the
 # build, where the rest of the kit is linked, never copied. Of the kit's other libraries only the macros' views
 # are linked, because the cells of the sram threshold voltage and the flop test views hold banned cells too.
-KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+# the eco's steps run in a make of their own with FLOW_HOME on the derived kit, so the installed kit, the frozen
+# layout and the stamps of both are named by paths that do not follow BUILD and FLOW_HOME
+KIT_HOME ?= $(FLOW_HOME)
+KIT_PLATFORM := $(KIT_HOME)/platforms/asap7
 KIT_ECO := build/kit_eco
 KIT_ECO_PLATFORM := $(KIT_ECO)/platforms/asap7
-CHECK_KIT := python3 scripts/check_kit.py
-$(eval $(call content_stamp,kit_eco,scripts/derive_kit.py))
+FROZEN_FINAL := build/$(DESIGN)/5_3_fill
+FROZEN_STAMPS := build/$(DESIGN)/stamps
+CHECK_KIT := python3 scripts/check_kit.py --platform $(KIT_PLATFORM)
+$(eval $(call content_stamp,kit_eco,scripts/derive_kit.py,$(FROZEN_STAMPS)))
 
 .PHONY: kit-eco check-kit test-check-kit
 kit-eco: $(KIT_ECO_PLATFORM)/manifest.txt
-$(KIT_ECO_PLATFORM)/manifest.txt: $(STAMPS)/kit_eco
+$(KIT_ECO_PLATFORM)/manifest.txt: $(FROZEN_STAMPS)/kit_eco
 	rm -rf $(KIT_ECO) && mkdir -p $(KIT_ECO_PLATFORM)
-	python3 scripts/derive_kit.py $(KIT_ECO_PLATFORM) > $(KIT_ECO)/derive_kit.log 2>&1 || { tail -5 $(KIT_ECO)/derive_kit.log; false; }
+	python3 scripts/derive_kit.py --platform $(KIT_PLATFORM) $(KIT_ECO_PLATFORM) > $(KIT_ECO)/derive_kit.log 2>&1 || { tail -5 $(KIT_ECO)/derive_kit.log; false; }
 	@for entry in $(KIT_PLATFORM)/* $(KIT_PLATFORM)/lib/* $(KIT_PLATFORM)/lib/NLDM/fake*; do \
 	    target=$(KIT_ECO_PLATFORM)/$${entry#$(KIT_PLATFORM)/}; \
 	    [ -e $$target ] || [ -L $$target ] || ln -s $$entry $$target; \
@@ -155,7 +160,7 @@ check-kit: $(KIT_ECO_PLATFORM)/manifest.txt
 
 # the check must refuse a kit that keeps one banned flop and one unscaled m3 value
 test-check-kit: $(KIT_ECO_PLATFORM)/manifest.txt
-	python3 tests/cases/faulty_kit.py --kit $(KIT_ECO_PLATFORM) --output $(KIT_ECO)/faulty
+	python3 tests/cases/faulty_kit.py --platform $(KIT_PLATFORM) --kit $(KIT_ECO_PLATFORM) --output $(KIT_ECO)/faulty
 	! $(CHECK_KIT) --kit $(KIT_ECO)/faulty > $(KIT_ECO)/faulty.check
 	grep "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib *FAIL" $(KIT_ECO)/faulty.check
 	grep "rcx_patterns.rules *FAIL" $(KIT_ECO)/faulty.check
@@ -165,18 +170,17 @@ test-check-kit: $(KIT_ECO_PLATFORM)/manifest.txt
 # stage's name there, so that the frozen flow's route steps and checks run on it unchanged under the new kit
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_HOME := $(abspath $(KIT_ECO))
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/4_2_repair.odb BUILD=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME)
-$(eval $(call content_stamp,eco,$(FINAL).odb $(KIT_ECO_PLATFORM)/manifest.txt $(SDC_FILES) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME) KIT_HOME=$(KIT_HOME)
+$(eval $(call content_stamp,eco,$(FROZEN_FINAL).odb $(KIT_ECO_PLATFORM)/manifest.txt $(SDC_FILES) $(FLOW_SCRIPTS) \
+    flow/eco.tcl flow/report.tcl,$(FROZEN_STAMPS)))
 
 .PHONY: eco-place eco eco-views eco-signoff check-eco test-check-eco
-ifneq ($(BUILD),$(ECO_BUILD))
 eco-place: $(ECO_BUILD)/4_2_repair.odb
-$(ECO_BUILD)/4_2_repair.odb: $(STAMPS)/eco
+$(ECO_BUILD)/4_2_repair.odb: $(FROZEN_STAMPS)/eco
 	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME) FROZEN_DATABASE=$(FINAL).odb $(PNR) -exit flow/eco.tcl \
+	BUILD_DIR=$(ECO_BUILD) FLOW_HOME=$(ECO_HOME) FROZEN_DATABASE=$(FROZEN_FINAL).odb $(PNR) -exit flow/eco.tcl \
 	    > $(ECO_BUILD)/logs/4_eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/4_eco.log; false)
 	@grep -E "^signal wiring|^eco:|^banned cells left|^4_2_repair:" $(ECO_BUILD)/logs/4_eco.log
-endif
 
 # the rtl's synthesis under the updated kit is made beside it, as the reference of the eco's netlist
 eco: $(ECO_BUILD)/4_2_repair.odb
@@ -186,14 +190,14 @@ eco-views: eco
 	$(ECO_MAKE) views
 
 # the eco's own checks: no banned cell, the macros and the outline as frozen, and the floorplan and scan rules
-CHECK_ECO = python3 scripts/check_eco.py --frozen-def $(FINAL).def --banned $(KIT_ECO_PLATFORM)/banned_cells.txt
+CHECK_ECO = python3 scripts/check_eco.py --frozen-def $(FROZEN_FINAL).def --banned $(KIT_ECO_PLATFORM)/banned_cells.txt
 check-eco: eco
 	$(CHECK_ECO) --def $(ECO_BUILD)/5_3_fill.def
 	FLOW_HOME=$(ECO_HOME) $(CHECK_FLOORPLAN) --def $(ECO_BUILD)/5_3_fill.def
 
 # the check must refuse the frozen layout, which holds banned cells, and an eco layout with one sram moved
 test-check-eco: eco
-	! $(CHECK_ECO) --def $(FINAL).def > $(ECO_BUILD)/frozen.check
+	! $(CHECK_ECO) --def $(FROZEN_FINAL).def > $(ECO_BUILD)/frozen.check
 	grep "banned cells *FAIL" $(ECO_BUILD)/frozen.check
 	sed -e '0,/fakeram_256x128 + FIXED ( [0-9]*/s//&0/' $(ECO_BUILD)/5_3_fill.def > $(ECO_BUILD)/moved_sram.def
 	! $(CHECK_ECO) --def $(ECO_BUILD)/moved_sram.def > $(ECO_BUILD)/moved_sram.check

@@ -12,3 +12,5 @@ place_outline,b607cfc,detailed route and fill,0,0,12.6,0,0,,47327
 place_access,159ad34,detailed route and fill,0,0,9.6,0,0,,47535
 signoff_first,159ad34,sign-off (whole run),0,0,9.2,0,0,7345,47535
 signoff_pass,2ff4606,sign-off (whole run),0,0,9.2,0,0,7345,47535
+signoff_review,0c96f14,sign-off (whole run),0,0,8.2,0,0,7319,47084
+eco_first,bb49ea3,ECO sign-off (whole run),0,0,7.4,0,0,7539,48946

@@ -594,6 +594,15 @@ check shows that no banned instance remains and that the macros and the
 outline are as frozen. The frozen design keeps the setup and area margins
 given in Sizes and margins so that the ECO can absorb both.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit c768cc7, and the outline with it. From there
+the die of 200.016 x 127.440 um, at most 25,491 um2, is a target like the
+others. A change to ``rtl/`` after the freeze needs a reason from a sign-off
+or flow report, a review finding or a failing test, and its commit message
+names that reason.
+
 Targets
 -------
 
@@ -619,5 +628,7 @@ Targets
      - at least 8.0 tap vectors per core cycle
    * - planned size
      - 50,000 placed instances
+   * - die area from the RTL freeze
+     - at most 25,491 um2 (200.016 x 127.440 um)
    * - banned cells after the kit-update ECO
      - none

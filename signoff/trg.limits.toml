@@ -74,3 +74,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: 200.016 x 127.440 um, the rectangle of about 1.6:1 that gives 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25491

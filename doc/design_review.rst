@@ -102,7 +102,7 @@ given a directed test.
      - A lone header after an upstream ring reset. A unit whose ring domain is reset in the cycle after it drove a header holds ``ring_out_valid`` low, so the next unit sees a header followed by an idle cycle. Interface, section Ring, does not say what a node does with it. A write to ``CONTROL`` with hop count 0, cut this way, could be executed with data 0 and disarm the next unit.
      - serious
      - Interface, section Ring, must state that a node drops a header that is not followed in the next cycle by a data word, and a data word that follows no header, leaving ``ring_out`` idle in their cycles. The two-cycle latency lets the node see the next cycle before it commits.
-     - ``+test=ring_gaps``: lone headers for this unit with data bits set in the idle cycle behind them, a lone header right before a frame, lone and surplus data words, and lone foreign headers. Nothing is taken or forwarded, the next frame is served, and the registers keep their values. ``+test=resets`` resets the ring domain with frames in flight.
+     - ``+test=ring_gaps``: lone headers for this unit with data bits set in the idle cycle behind them, a lone header right before a frame, lone and surplus data words, and lone foreign headers. Nothing is taken or forwarded, the next frame is served, and the registers keep their values. ``+test=resets`` resets the ring domain with frames in flight. The ring bench of four units (``make sim-ring``, run ``ring_resets``) resets each unit's ring domain at five points of a train of frames that it forwards, one of them cutting a ``CONTROL`` write of 0 for the next unit after its header. The next unit drops the header, stays armed and takes the next whole frame.
      - fixed in Interface and in the bench
    * - 14
      - A re-arm meets a trigger. The last level advances on the edge at which a re-arm takes effect, or one edge earlier, so that the broadcast register is set on that edge. Arming empties every buffer, while the trigger sets ``STATUS.triggered`` and the broadcast starts the freeze count. Interface, section Where requests meet, covers a disarm on the trigger edge but not a re-arm, so the new capture may freeze after ``C + offset`` entries of a trigger from the previous arming.
@@ -150,8 +150,8 @@ given a directed test.
      - Prescale of 0. The plan allows N from 1 to 2^20 - 1, but every prescale register is 0 after reset, which the plan does not define. Interface defines 0 as 2^20.
      - minor
      - The Specification follows Interface.
-     - ``+test=prescale`` checks that a prescale of 2^20 - 1 gives no early trigger. A run of 2^20 matches exceeds the bench's run time and is not made.
-     - fixed in the Specification
+     - ``+test=prescale`` checks that a prescale of 2^20 - 1 gives no early trigger. ``+test=prescale_wrap`` (``make sim-long``, RTL only) counts 2^20 matches through a prescale of 0. After 2^20 - 1 matches the level is still 0 with ``OCCURRENCE`` at 0xFFFFF, it advances on the next match, and the next level counts again from 0.
+     - fixed in the Specification, now in the bench
    * - 22
      - Scan outputs. Interface, section Ports, says that every output is driven straight from a register, but ``scan_out`` is tied to 0 in the RTL.
      - minor
@@ -168,7 +168,7 @@ given a directed test.
      - Responses do not tell the units apart. The four units share one register map, responses pass untouched, and a unit in core reset answers at once while another waits for its core and a gap. Reads of one address in two units then return two responses with equal headers in either order, and the master pairs them wrongly.
      - serious
      - Each node raises the hop count of every response that it forwards by one (held at 15) and sends its own with 0, so the count at the master gives the unit (Interface, section Node behaviour; Integration, section Ring).
-     - ``+test=ring_gaps``: passing responses with every hop count, the unit's own held and immediate responses, and a read of one address while a foreign response to it passes.
+     - ``+test=ring_gaps``: passing responses with every hop count, the unit's own held and immediate responses, and a read of one address while a foreign response to it passes. The ring bench of four units (``make sim-ring``) reads one address in every unit and tells the answers apart by hop count alone (``same_address``), and a unit in core reset answers ``NOT_READY`` ahead of another unit's held response to the same address (``core_resets``).
      - fixed in Interface and in the RTL
    * - 25
      - Old entries look like new ones after an early trigger. A trigger in the first cycle that the sequencer accepts freezes a stage after about 36 new entries, while the other 220 still hold the previous snapshot with their valid flags set. The plan gives the master no way to tell them apart, nor after a core reset.

@@ -151,3 +151,30 @@ The four-state reset run passes on the RTL and on the placed netlist, with
 ``trig_out`` high at 520.857 ns and 1017.171 ns in both. Each run takes a few
 seconds: about 4 s for ``scan-sim`` and 2 s for ``reset-sim`` once the
 netlist is written.
+
+Testbench runs on the RTL only
+------------------------------
+
+The sign-off command runs the eleven runs of the self-checking testbench
+(``tb/trg_tb.sv``, the plusargs in ``design.json``) on the RTL and on the
+netlists. Two more benches are run by the project on the RTL alone, in
+Verilator and in the simulator, because they are too long for gate level or
+need more than one unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it runs
+   * - ``sim-ring``
+     - ``tb/trg_ring_tb.sv``, four units on one ring with the testbench as
+       ring master, runs ``same_address``, ``core_resets`` and
+       ``ring_resets``
+   * - ``sim-long``
+     - ``+test=prescale_wrap`` of ``tb/trg_tb.sv``, 2^20 matches through a
+       prescale of 0, about 2^20 core cycles
+
+``make sim`` runs the eleven runs and both of these in both simulators, and
+``make ci`` runs the two in the simulator. Each was seen to fail on copies of
+the RTL broken at the point that it checks (runs/bench_ring_prescale.rst).

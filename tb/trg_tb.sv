@@ -132,6 +132,9 @@ module trg_tb;
   tap_mode_t tap_mode;
   tap_t injected [longint];
   tap_t quiet_tap;
+  tap_t match_tap;
+  longint match_first;
+  longint match_last;
   longint core_edge;
   realtime edge_time [4096];
   logic checking;
@@ -233,6 +236,7 @@ module trg_tb;
 
   function automatic tap_t next_tap(longint tap_edge);
     if (injected.exists(tap_edge)) return injected[tap_edge];
+    if (tap_edge >= match_first && tap_edge <= match_last) return match_tap;
     case (tap_mode)
       TAPS_RANDOM: return random_tap();
       TAPS_QUIET: return quiet_tap;
@@ -1980,6 +1984,64 @@ module trg_tb;
     disarm();
   endtask
 
+  // matching taps on count consecutive edges from a few edges ahead; returns the last of them
+  function automatic longint send_matches(longint count);
+    match_first = core_edge + 4;
+    match_last = match_first + count - 1;
+    return match_last;
+  endfunction
+
+  // a prescale of 0 stands for 2^20: the level must advance on exactly the 2^20-th match of the stage's
+  // valid bit, and the next level counts from 0 again. This run takes 2^20 cycles.
+  task automatic run_prescale_wrap();
+    logic [31:0] result;
+    logic [63:0] valid_bit;
+    longint last_tap;
+    int line_delay;
+
+    line_delay = 17;
+    set_stage(6, line_delay, 0);
+    clear_levels();
+    valid_bit = vector_bit(6, group_width() - 1);
+    set_level(0, valid_bit, valid_bit, 0);
+    set_level(1, valid_bit, valid_bit, 3);
+    write_register(ADDR_SEQUENCE, 1);
+    match_tap = '0;
+    match_tap.valid[6] = 1'b1;
+    tap_mode = TAPS_IDLE;
+    arm();
+    core_cycles(60);
+
+    // one match short
+    last_tap = send_matches(20'hFFFFF);
+    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    read_register(ADDR_OCCURRENCE, result);
+    expect_equal("OCCURRENCE after 2^20 - 1 matches", result, 20'hFFFFF);
+    read_register(ADDR_STATUS, result);
+    expect_equal("level after 2^20 - 1 matches", result[3:2], 0);
+    expect_equal("triggered after 2^20 - 1 matches", result[1], 0);
+
+    // the 2^20-th match
+    last_tap = send_matches(1);
+    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    read_register(ADDR_STATUS, result);
+    expect_equal("level after 2^20 matches", result[3:2], 1);
+    read_register(ADDR_OCCURRENCE, result);
+    expect_equal("OCCURRENCE of level 1 before its first match", result, 0);
+
+    // level 1 counts afresh and triggers on its third match
+    last_tap = send_matches(2);
+    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    read_register(ADDR_OCCURRENCE, result);
+    expect_equal("OCCURRENCE after two matches of level 1", result, 2);
+    last_tap = send_matches(1);
+    expect_trigger_from(last_tap, line_delay);
+    wait_trigger(int'(last_tap - core_edge) + line_delay + 10);
+    read_register(ADDR_STATUS, result);
+    expect_equal("triggered after the third match of level 1", result[1], 1);
+    disarm();
+  endtask
+
   // the disarm keeps its distance from the arm while the prescale walks the trigger across it
   task automatic run_disarm_trigger();
     logic [31:0] result;
@@ -2067,6 +2129,9 @@ module trg_tb;
     tap_mode = TAPS_IDLE;
     tap_driven = '0;
     quiet_tap = '0;
+    match_tap = '0;
+    match_first = 0;
+    match_last = -1;
     core_rst_driven = 1'b0;
     core_rst_applied = 1'b0;
     core_rst_n = 1'b0;
@@ -2108,6 +2173,7 @@ module trg_tb;
       "prescale": run_prescale();
       "disarm_trigger": run_disarm_trigger();
       "random": run_random();
+      "prescale_wrap": run_prescale_wrap();
       default: fail("unknown test");
     endcase
     ring_cycles(40);

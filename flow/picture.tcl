@@ -4,13 +4,4 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(DEF)
-# a routed layout shows its clock trees, since signal and supply wires would hide everything else
-set resolution 0.15
-set options {}
-if {[info exists ::env(ROUTED)]} {
-    set resolution 0.3
-    foreach kind {Signal Power Ground} {
-        lappend options -display_option [list Nets/$kind false]
-    }
-}
-save_image -resolution $resolution {*}$options $::env(IMAGE)
+save_image -resolution 0.15 $::env(IMAGE)

@@ -85,7 +85,7 @@ picture: $(BUILD)/3_5_place.def
 
 # the routed layout, small enough to commit
 routed-picture: $(FINAL).def
-	DEF=$< IMAGE=$(BUILD)/reports/layout.png ROUTED=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	klayout -zz -rd defin=$< -rd image=$(BUILD)/reports/layout.png -r flow/layout_picture.py
 
 # sign-off
 # the whole run of the sign-off command on the routed layout, then the project's own checks of the targets that it
@@ -111,23 +111,56 @@ check-vt: $(FINAL).def
 
 # hand-off views of the routed block
 # the kit has one set of extraction rules, so the parasitics of every corner are the flow's one extraction
+# the sdc views are written from the mode's own constraints on the routed tree, one mode and corner a session,
+# with the figures of the routed database for their check kept in a folder of their own
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-.PHONY: views
+VIEW_MODES := func shift
+VIEW_CHECK := build/views_check/$(notdir $(BUILD))
+VIEWS_MAKE = $(MAKE) --no-print-directory
+.PHONY: views check-sdc-views test-check-sdc-views
 views: $(FINAL).odb $(FINAL).def $(BUILD)/$(DESIGN).gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(LOGS)
-	cp $(BUILD)/$(DESIGN).gds $(SDC_FILES) $(VIEWS)/
+	rm -rf $(VIEWS) $(VIEW_CHECK)
+	mkdir -p $(VIEWS) $(VIEW_CHECK) $(LOGS)
+	cp $(BUILD)/$(DESIGN).gds $(VIEWS)/
 	for corner in $(VIEW_CORNERS); do cp $(FINAL).spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	@for view in abstract $(VIEW_CORNERS); do \
 	    echo "views: $$view"; \
 	    VIEW=$$view STAGE=$(notdir $(FINAL)) VIEWS_DIR=$(VIEWS) $(PNR_COMMAND) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || \
 	        { tail -20 $(LOGS)/views_$$view.log; exit 1; }; \
 	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    echo "views: $${mode} $$corner constraints"; \
+	    MODE=$$mode CORNER=$$corner STAGE=$(notdir $(FINAL)) VIEWS_DIR=$(VIEWS) SLACK_DIR=$(VIEW_CHECK) $(PNR_COMMAND) flow/sdc_views.tcl \
+	        > $(VIEW_CHECK)/write_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/write_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	python3 scripts/pin_order.py --def $(FINAL).def --lef $(VIEWS)/$(DESIGN).lef --output $(VIEWS)/$(DESIGN)_pins.csv
 	DESIGN=$(DESIGN) PIN_ORDER=$(VIEWS)/$(DESIGN)_pins.csv LIBERTY_FILES="$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)" \
 	    sta -no_init -exit scripts/check_liberty.tcl > $(LOGS)/views_liberty.log 2>&1 || { tail -5 $(LOGS)/views_liberty.log; false; }
 	@grep -E " (pass|FAIL) " $(LOGS)/views_liberty.log
+	$(VIEWS_MAKE) check-sdc-views
+
+# each sdc view, read alone with the netlist and parasitics views and the kit's libraries, against the routed
+# database: worst setup and hold slack, and the largest difference of a port's slack, in ps
+CHECK_SDC_VIEW = DESIGN=$(DESIGN) VIEW_SET=$(notdir $(BUILD)) SLACK_DIR=$(VIEW_CHECK) sta -no_init -exit scripts/check_sdc_views.tcl
+check-sdc-views:
+	@mkdir -p $(VIEW_CHECK)
+	@status=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_CHECK)/check_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS) $(CHECK_SDC_VIEW) > $$log 2>&1 || status=1; \
+	    grep -E " (pass|FAIL) " $$log || { tail -5 $$log; status=1; }; \
+	done; done; exit $$status
+
+# the check must refuse a copy of the functional view at the slow corner whose tap budget is 5 ps later
+VIEWS_TEST := build/views_test
+test-check-sdc-views:
+	rm -rf $(VIEWS_TEST)/sdc && mkdir -p $(VIEWS_TEST)/sdc
+	ln -s $(abspath $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_slow.spef) $(VIEWS_TEST)/sdc/
+	awk '/^set_input_delay .* -max .* \[get_ports tap_\*\]$$/ { $$5 += 5 } { print }' $(VIEWS)/$(DESIGN)_func_slow.sdc \
+	    > $(VIEWS_TEST)/sdc/$(DESIGN)_func_slow.sdc
+	! cmp -s $(VIEWS)/$(DESIGN)_func_slow.sdc $(VIEWS_TEST)/sdc/$(DESIGN)_func_slow.sdc
+	! MODE=func CORNER=slow VIEWS_DIR=$(VIEWS_TEST)/sdc $(CHECK_SDC_VIEW) > $(VIEWS_TEST)/sdc/check.log 2>&1
+	grep -E "^$(notdir $(BUILD)) +func +slow +FAIL .* ports +5\.[0-9]+ tap_" $(VIEWS_TEST)/sdc/check.log
 
 # kit update
 # the reduced libraries and the scaled rc rules are derived from the installed kit into a platform folder of the
@@ -186,8 +219,27 @@ $(ECO_BUILD)/4_2_repair.odb: $(FROZEN_STAMPS)/eco
 eco: $(ECO_BUILD)/4_2_repair.odb
 	$(ECO_MAKE) synth gds
 
+# the eco's views, then its abstract and pin order against those of the frozen design, which make views writes
+FROZEN_VIEWS := build/$(DESIGN)/views
+ECO_VIEWS := $(ECO_BUILD)/views
+COMPARE_VIEWS = python3 scripts/compare_views.py --frozen-lef $(FROZEN_VIEWS)/$(DESIGN).lef --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv \
+    --eco-pins $(ECO_VIEWS)/$(DESIGN)_pins.csv
+.PHONY: compare-views test-compare-views
 eco-views: eco
 	$(ECO_MAKE) views
+	$(COMPARE_VIEWS) --eco-lef $(ECO_VIEWS)/$(DESIGN).lef
+
+compare-views:
+	$(COMPARE_VIEWS) --eco-lef $(ECO_VIEWS)/$(DESIGN).lef
+
+# the comparison must refuse a copy of the eco's abstract with trig_out one m5 track (48 nm) further east
+test-compare-views:
+	rm -rf $(VIEWS_TEST)/abstract && mkdir -p $(VIEWS_TEST)/abstract
+	awk '$$1 == "PIN" { pin = $$2 } pin == "trig_out" && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048 } { print }' \
+	    $(ECO_VIEWS)/$(DESIGN).lef > $(VIEWS_TEST)/abstract/$(DESIGN).lef
+	! cmp -s $(ECO_VIEWS)/$(DESIGN).lef $(VIEWS_TEST)/abstract/$(DESIGN).lef
+	! $(COMPARE_VIEWS) --eco-lef $(VIEWS_TEST)/abstract/$(DESIGN).lef > $(VIEWS_TEST)/abstract/compare.log
+	grep "^pins *FAIL.*trig_out has other shapes" $(VIEWS_TEST)/abstract/compare.log
 
 # the eco's own checks: no banned cell, the macros and the outline as frozen, and the floorplan and scan rules
 CHECK_ECO = python3 scripts/check_eco.py --frozen-def $(FROZEN_FINAL).def --banned $(KIT_ECO_PLATFORM)/banned_cells.txt
@@ -216,19 +268,30 @@ eco-signoff: eco
 	done; \
 	exit $$status
 
+# release
+# sign-off of both levels with the command's release bars, its figures written to runs/signoff.csv, then the
+# hand-off views of both levels with their checks and the checks' failing-input tests
+.PHONY: release
+release:
+	@status=0; \
+	$(SIGNOFF_MAKE) -k --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release --record" || status=1; \
+	$(SIGNOFF_MAKE) --no-print-directory views eco-views test-check-sdc-views test-compare-views || status=1; \
+	$(ECO_MAKE) test-check-sdc-views || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)
 
 include $(wildcard tools/*.mk)
 
 # the checks of every landing
-# sign-off's function checks on the sources, the flow through global placement with its checks, equivalence of
-# that netlist, the floorplan and scan targets on the placed design, sign-off's early run on the placed DEF, and
-# the derived kit of the eco with its check
+# sign-off's function checks on the sources, the ring bench and the prescale wrap on the rtl, the flow through
+# global placement with its checks, equivalence of that netlist, the floorplan and scan targets on the placed
+# design, sign-off's early run on the placed DEF, and the derived kit of the eco with its check
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_ARGS ?=
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit
+ci: ci-signoff sim-ci ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_ONLY) $(SIGNOFF_CI_ARGS)

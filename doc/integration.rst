@@ -143,50 +143,182 @@ Clocks and resets
      - at least one ring cycle
      -
 
-Both clocks and both resets enter at the centre of the north edge. Each reset
-is synchronized inside the unit and may be asserted alone. A core reset shorter
-than two core cycles may be missed as a whole. What a reset of each domain does
-at the ports is given in Interface, section Resets. A ring reset of one unit
-drops the frames that are passing through it at the time, so the master must
-treat a response that does not return as lost.
+Both clocks and both resets enter at the centre of the north edge. Each clock
+has its own tree inside the unit. The chip balances its own registers on the
+unit's taps, ``trig_out`` and ring links against the mean insertion delay
+below, because the port budgets count from that mean. The figures come from
+the routed layout with extracted parasitics, one corner a session, over the
+registers clocked on the rising edge. Port registers are those that a port
+reaches or is driven from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion
+     - spread over all registers
+     - port registers within
+   * - ``core_clk``
+     - SS
+     - 263.9 ps
+     - 252.1 to 295.1 ps
+     - 25.0 ps of the mean
+   * - ``core_clk``
+     - TT
+     - 195.2 ps
+     - 188.3 to 216.4 ps
+     - 13.3 ps
+   * - ``core_clk``
+     - FF
+     - 156.8 ps
+     - 148.6 to 176.4 ps
+     - 8.2 ps
+   * - ``ring_clk``
+     - SS
+     - 74.4 ps
+     - 73.7 to 75.1 ps
+     - 0.6 ps
+   * - ``ring_clk``
+     - TT
+     - 54.2 ps
+     - 53.4 to 54.8 ps
+     - 0.5 ps
+   * - ``ring_clk``
+     - FF
+     - 42.8 ps
+     - 42.0 to 43.4 ps
+     - 0.5 ps
+
+The core tree has 9,104 registers on the rising edge, 2,318 of them port
+registers, and the ring tree 171, with 89 port registers. The SRAMs hang on
+the core tree and are not counted here.
+
+Each reset is synchronized inside the unit and may be asserted alone. A core
+reset shorter than two core cycles may be missed as a whole.
+
+A reset of the core domain alone disarms the unit and clears the sequencer,
+the stages' pointers and entry counts and every core register, and
+``trig_out`` stays low. The SRAM contents stay in place but count as empty.
+During the reset and for at least 16 core cycles after it, the ring node
+answers every request for the unit with ``NOT_READY`` and forwards all other
+frames, so the rest of the ring works on. The chip must then write the unit's
+configuration again before arming it.
+
+A reset of the ring domain alone holds ``ring_out_valid`` low and drops any
+frame passing through the unit, together with a held request and its
+response. Units downstream drop the cut frame and take the next whole one.
+The core domain keeps its configuration, arming and capture, and the trigger
+goes on working, so a ring reset can be used to clear a stuck ring without
+losing a snapshot. The master must treat a response that does not return as
+lost.
+
+The exact behaviour, including the first cycle after each reset, is given in
+Interface, section Resets.
 
 Scan
 ----
 
 The unit has 16 mux-D scan chains, reached through ``scan_en``,
 ``scan_in[15:0]`` and ``scan_out[15:0]`` on the north edge. Chains 0 to 14
-hold the core domain and chain 15 the ring domain. In functional operation
-``scan_en`` must be held at 0. In shift both clocks run at 10 ns from the
-tester, and the scan ports have a budget of 4 ns in and out. The order and
-polarity of the flip-flops in each chain are read from the netlist. The SRAM
-contents are not kept through a shift.
+hold the core domain and chain 15 the ring domain. The chains were stitched by
+location, so each core chain serves a strip of the core about 13 um wide, and
+its ports lie above that strip. Each chain's input and output pins lie side by
+side on M5, the input to the west, except that the four pins of chains 15 and
+7 interleave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flip-flops
+     - ``scan_in`` pin, x in um
+   * - 0 to 5
+     - core
+     - 607 each
+     - 8.508, 21.564, 34.572, 47.628, 60.684, 73.740
+   * - 6
+     - core
+     - 606
+     - 86.796
+   * - 7 to 14
+     - core
+     - 606 each
+     - 105.372, 112.860, 125.916, 138.972, 152.028, 165.036, 178.092, 191.148
+   * - 15
+     - ring
+     - 171
+     - 105.276
+
+From west to east the north edge carries chains 0 to 6, then ``core_clk``,
+``core_rst_n``, ``scan_en``, ``ring_rst_n`` and ``ring_clk`` near the centre,
+then chains 15, 7 and 8 to 14. The pin order view gives every position. The
+longest chain, 607 flip-flops, takes 6.07 us to load at 100 MHz.
+
+In functional operation ``scan_en`` must be held at 0. In shift both clocks
+run at 10 ns from the tester, and the scan ports have a budget of 4 ns in and
+out. The scan flip-flops have only an inverted output, so a chain inverts at
+some cells, and the order and polarity of the flip-flops in each chain are read
+from the netlist. The SRAM contents are not kept through a shift.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the unit's M9 straps. They are 1.6 um
-wide, run from the north to the south edge over the whole core, and repeat
-every 10.8 um for each net, with the two nets 5.4 um apart. The chip grid lands
-on them from straps on the Pad layer that cross the unit at most 32 um apart on
-each rail. The unit's own grid was derived for that landing distance, and
-fewer landings raise its drop quickly (Specification, section Power grid).
+Signals use M1 to M7. M8 and M9 carry only the unit's supply, and the supply
+pins ``VDD`` and ``VSS`` are the unit's M9 straps. They are 1.6 um wide, run
+from the north to the south edge over the whole core, and repeat every 10.8 um
+for each net, with the two nets 5.4 um apart (the first ``VSS`` strap at
+x = 7.56 um and the first ``VDD`` strap at x = 12.96 um). Below them an M8
+mesh, M6 and M5 straps and the M1 rails reach every cell and SRAM.
+
+The chip grid lands on the M9 straps from horizontal straps on the Pad layer.
+The unit's IR analysis assumes four feed rows, at y = 16, 48, 80 and 112 um
+from the south edge, each crossing every M9 strap of both nets, so that each
+rail is fed at 4 x 18 points at most 32 um apart. The chip grid must place its
+Pad straps of both nets over these rows, or closer together, and join every
+M9 strap that they cross. Fewer landings raise the unit's drop quickly. With
+the rows 64 um apart the M9 step alone would drop about 1.2% (Specification,
+section Power grid).
 
 The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
-from its bumps to the landings. The unit was sized for an estimated 75 mW, about
-119 mA on each rail at 0.63 V. The measured power of the sustained workload
-replaces this figure once it exists.
+from its bumps to the landings. With the four feed rows the unit's own drop is
+0.99% on ``VDD`` and 0.59% on ``VSS`` at the typical corner, for the sustained
+workload's power of 58.9 mW (run of the frozen design, see runs/signoff.csv).
+Of that power, 40 mW is the estimate of 5 mW for each SRAM. The chip should
+budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for which the grid was
+sized.
 
 The abstract obstructs M1 to M9 over the whole unit. The chip may route across
 the unit only on the Pad layer.
 
+Estimates
+---------
+
+The SRAM macro has only a typical timing view and a flat power estimate. These
+figures rest on it and are estimates:
+
+* the slack of every path that starts or ends at an SRAM, at every corner,
+  which is timed from the typical view with a 10% derate in place of the 5%
+  used elsewhere,
+* the minimum period of the timing models, where it is set by an SRAM path,
+* 40 mW of the unit's power, and so the IR drop and the current per rail.
+
+The port budgets, the timing models' port arcs and the clock insertion delays
+do not pass through an SRAM and are not estimates.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/trg/views``.
-It takes the routed database, its DEF and parasitics and the merged GDS as
-they stand, so make rebuilds them first only when their sources have changed.
-On the current layout the target takes about half a minute.
+``make views`` writes the views of the routed block into ``build/trg/views``,
+and ``make eco-views`` writes those of the kit-update ECO into
+``build/trg_eco/views``. Both take the routed database, its DEF and parasitics
+and the merged GDS as they stand, so make rebuilds them first only when their
+sources have changed. Each target takes about four minutes, most of it in the
+check of the constraint views. ``make release`` runs both after the sign-off
+of both levels. The views of release 1.0 and the figures below come from its
+run (README, section Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -212,39 +344,148 @@ On the current layout the target takes about half a minute.
    * - ``trg_slow.spef``, ``trg_typical.spef``, ``trg_fast.spef``
      - the parasitics extracted from the routed layout. The kit has one set
        of extraction rules, so the three files hold the same extraction.
-   * - ``trg_func.sdc``, ``trg_shift.sdc``, ``trg_common.sdc``
-     - the constraints of modes ``func`` and ``shift``, with the port budgets
-       given here. Each mode file sources the common file from its own folder.
+   * - ``trg_func_slow.sdc`` to ``trg_shift_fast.sdc``
+     - the constraints of modes ``func`` and ``shift`` at each corner, six
+       files that read alone, with the port budgets given as figures
    * - ``trg_pins.csv``
      - every signal pin with its edge, its place along that edge (west to
        east), its direction, layer and centre in um
 
 Each timing model is written in a session that has its corner alone loaded,
 because with several corners loaded the fast model can take the slow
-clock-to-output and hide hold misses at the chip level. The constraints are
-read with ``::timing_view`` set to 1, which leaves the clock ports without a
-driving cell, so that no arc of a model includes a driver's delay. The models
-leave out the exceptions between the two clocks, which start and end at
-registers inside the unit. Mode ``shift`` has no model and is timed from the
-netlist and parasitics with ``trg_shift.sdc``.
+clock-to-output and hide hold misses at the chip level. The models are written
+with ``::timing_view`` set to 1, which leaves the clock ports without a
+driving cell, so that no arc includes a driver's delay. They leave out the
+exceptions between the two clocks, which start and end at registers inside
+the unit. Mode ``shift`` has no model and is timed from the netlist, the
+parasitics and its constraint views.
 
-The common constraints source ``/opt/signoff/sdc.tcl``, which sets the port
-budgets against the mean clock arrival at the unit's registers. A chip-level
-run that reads the SDC views needs that file at the same path.
+Constraint views
+^^^^^^^^^^^^^^^^
 
-The target fails unless the abstract agrees with the routed DEF in size and
-in the name, direction, layer and shape of every pin, every signal pin lies on
-an edge, and each timing model reads in OpenSTA with exactly the pins of the
-pin order as its ports. On the current layout these are 2,289 pins on the
-south edge and 105 on the north edge.
+The project's constraints count the port budgets from the clock arrival at
+the register nearest the mean arrival of the unit's registers, which a script
+of the sign-off command finds on the routed tree. The constraint views give
+these budgets as figures instead, so a chip-level run needs no file outside
+the views. Each view is written from the mode's constraints on the routed
+database at its corner, so the figures differ by corner. Otherwise it keeps
+the clocks, uncertainty, derates, case analysis, drivers, loads and
+exceptions of the project with their comments. The clocks are propagated,
+and the clock ports keep their driving cell.
 
-``make eco-views`` writes the same set for the kit-update ECO into
-``build/trg_eco/views``, from the ECO's routed database under the updated
-kit: its timing models are characterized with the reduced libraries, and its
+An input figure is the budget plus the reference register's late arrival for
+``-max`` and its early arrival for ``-min``. An output figure is the budget
+less the early arrival for ``-max`` and less the late arrival for ``-min``.
+The pessimism of the clock path that the port's register shares with the
+reference register is removed from each output figure, as the flow's timer
+does, so the output ports carry figures of their own.
+
+.. list-table:: Reference arrival in ps, early and late
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``, frozen
+     - ``ring_clk``, frozen
+     - ``core_clk``, ECO
+     - ``ring_clk``, ECO
+   * - slow
+     - 243.469, 284.424
+     - 67.281, 81.514
+     - 244.018, 283.779
+     - 67.276, 81.499
+   * - typical
+     - 179.190, 211.259
+     - 49.257, 59.099
+     - 180.378, 209.756
+     - 49.168, 59.115
+   * - fast
+     - 145.182, 168.334
+     - 39.094, 46.498
+     - 144.973, 168.115
+     - 39.027, 46.497
+
+Both targets fail unless each constraint view gives the routed database's
+worst setup and hold slack within 1 ps, and every port except the clocks its
+own slack within 1 ps. The view is read in OpenSTA with only the netlist, the
+parasitics of its corner, the kit's libraries of that corner and the SRAM's
+library. For the ECO these are the reduced libraries. The database is read
+with the project's constraints as the flow reads them on the routed tree.
+
+.. list-table:: Worst slack in ps, routed database and constraint view
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, frozen
+     - hold, frozen
+     - setup, ECO
+     - hold, ECO
+   * - func
+     - slow
+     - 144.43, 144.40
+     - 16.34, 16.30
+     - 136.09, 136.04
+     - 16.57, 16.51
+   * - func
+     - typical
+     - 253.62, 253.76
+     - 12.95, 13.07
+     - 247.85, 247.76
+     - 11.65, 11.82
+   * - func
+     - fast
+     - 299.75, 299.72
+     - 7.39, 7.44
+     - 291.16, 291.12
+     - 7.16, 7.22
+   * - shift
+     - slow
+     - 600.61, 600.64
+     - 16.34, 16.30
+     - 601.22, 601.22
+     - 16.57, 16.51
+   * - shift
+     - typical
+     - 699.44, 699.43
+     - 12.95, 13.07
+     - 698.29, 698.29
+     - 11.65, 11.82
+   * - shift
+     - fast
+     - 753.27, 753.25
+     - 7.39, 7.44
+     - 753.43, 753.41
+     - 7.16, 7.22
+
+No port differs by more than 0.31 ps. ``make test-check-sdc-views`` shows
+the check failing on a copy of ``trg_func_slow.sdc`` whose tap budget is 5 ps
+later. These figures follow the flow's timer, which the views reproduce. The
+sign-off command counts an output budget from the late arrival of its own
+reference register for ``-max`` and removes no shared clock path, so its worst
+setup slack of mode ``func`` at SS is about 25 ps higher than the figure
+above, and the views are the stricter of the two.
+
+The targets also fail unless the abstract agrees with the routed DEF in size
+and in the name, direction, layer and shape of every pin, every signal pin
+lies on an edge, and each timing model reads in OpenSTA with exactly the pins
+of the pin order as its ports. On the current layout these are 2,289 pins on
+the south edge and 105 on the north edge.
+
+ECO views
+^^^^^^^^^
+
+The ECO's timing models are characterized with the reduced libraries, and its
 parasitics come from the extraction rules with the higher M1 to M5
-capacitance. The abstract and the pin order of the ECO equal those of the
-frozen design, so the chip takes the ECO's views in place of the frozen ones
-without a change to its floorplan or wiring.
+capacitance. After writing them, ``make eco-views`` compares the ECO's
+abstract and pin order with those of the frozen design, which ``make views``
+must have written. The comparison covers the macro's size and class, every
+pin's name, direction, use, layer and shapes, the obstructions and the pin
+order, and it fails on any difference. Both deliveries agree in all of them,
+so the chip takes the ECO's views in place of the frozen ones without a change
+to its floorplan or wiring. ``make test-compare-views`` shows the comparison
+failing on a copy of the ECO's abstract with ``trig_out`` one M5 track
+further east.
 
 The SRAM macro has only a typical timing view and is timed with a 10% derate.
-Every figure in the timing models that rests on it is an estimate.
+Every figure in the timing models that rests on it is an estimate (section
+Estimates).

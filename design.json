@@ -46,6 +46,8 @@
     "top": "trg_tb",
     "files": [
       "tb/trg_model.sv",
+      "tb/trg_bench_pkg.sv",
+      "tb/trg_bench_clocks.sv",
       "tb/trg_tb.sv"
     ],
     "inc": [],

@@ -175,6 +175,11 @@ need more than one unit.
      - ``+test=prescale_wrap`` of ``tb/trg_tb.sv``, 2^20 matches through a
        prescale of 0, about 2^20 core cycles
 
+Both benches take their ring master's node checker, request matching and
+clocks from ``tb/trg_bench_pkg.sv`` and ``tb/trg_bench_clocks.sv``, so the
+single unit and each unit on the ring are checked by the same code against
+the reference model.
+
 ``make sim`` runs the eleven runs and both of these in both simulators, and
 ``make ci`` runs the two in the simulator. Each was seen to fail on copies of
 the RTL broken at the point that it checks (runs/bench_ring_prescale.rst).

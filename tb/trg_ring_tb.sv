@@ -4,514 +4,17 @@ module trg_ring_tb;
 
   import trg_pkg::*;
   import trg_model_pkg::*;
+  import trg_bench_pkg::*;
 
   localparam int UNITS = 4;
-  localparam realtime RING_PERIOD = 4.0;
-  localparam int RING_HISTORY = 64;
-  localparam int READY_RING_CYCLES = 24;
-  localparam int NODE_CYCLES = 2;
   localparam int LINK_CYCLES = 1;
-  localparam logic [3:0] NO_ANSWER = 4'hF;
   localparam realtime MARGIN = 0.001;
-
-  typedef enum int {
-    SEND_NONE,
-    SEND_FORWARD_DATA,
-    SEND_RESPONSE_DATA,
-    SEND_IMMEDIATE_DATA,
-    SEND_TAKEN_IDLE
-  } second_word_t;
-
-  typedef struct packed {
-    logic valid;
-    logic start;
-    logic [31:0] data;
-  } ring_word_t;
-
-  typedef struct packed {
-    logic [31:0] header;
-    logic [31:0] data;
-    logic may_be_lost;
-  } frame_record_t;
-
-  typedef struct packed {
-    logic [31:0] header;
-    longint cycle;
-  } taken_t;
 
   typedef struct packed {
     int unit;
     longint cycle;
     logic value;
   } pin_change_t;
-
-  class bench_log;
-    string test_name;
-    int errors;
-    longint core_edge;
-    longint ring_cycle;
-    realtime core_period;
-    realtime edge_time [4096];
-    realtime ring_edge_time;
-
-    function new();
-      errors = 0;
-      core_edge = 0;
-      ring_cycle = 0;
-      ring_edge_time = 0;
-    endfunction
-
-    function void fail(string message);
-      errors++;
-      $display("BENCH FAIL %s: %s (core edge %0d, ring cycle %0d, %0t)", test_name, message, core_edge, ring_cycle, $realtime);
-    endfunction
-
-    function void expect_equal(string what, longint got, longint expected);
-      if (got != expected) fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
-    endfunction
-
-    function longint edge_before(realtime moment);
-      longint n;
-      n = core_edge;
-      while (n > 0 && core_edge - n < 4000 && edge_time[n % 4096] >= moment) n--;
-      return n;
-    endfunction
-
-    // the ring edge that samples a word driven in ring cycle n
-    function realtime ring_sample_time(longint n);
-      return ring_edge_time + (n - ring_cycle + 1) * RING_PERIOD;
-    endfunction
-
-    function realtime core_edge_time(longint n);
-      return edge_time[core_edge % 4096] + (n - core_edge) * core_period;
-    endfunction
-  endclass
-
-  // a request as the node of one unit sees it
-  class node_request;
-    logic [31:0] header;
-    logic [31:0] data;
-    logic optional;
-    logic not_ready_allowed;
-    logic held;
-    logic done;
-    realtime header_time;
-    logic answers [response_t];
-
-    function new(logic [31:0] header, logic [31:0] data, realtime header_time);
-      this.header = header;
-      this.data = data;
-      this.header_time = header_time;
-      optional = 1'b0;
-      not_ready_allowed = 1'b0;
-      held = 1'b0;
-      done = 1'b0;
-    endfunction
-
-    function logic write();
-      return header[31:28] == OPCODE_WRITE;
-    endfunction
-
-    function logic [15:0] address();
-      return header[15:0];
-    endfunction
-
-    function logic control();
-      return write() && address() == ADDR_CONTROL;
-    endfunction
-
-    function logic accepts(logic [3:0] status, logic [31:0] result);
-      if (status == STATUS_NOT_READY && not_ready_allowed && result == 0) return 1'b1;
-      foreach (answers[answer]) begin
-        if (answer.status == status && ((answer.data ^ result) & answer.care) == 0) return 1'b1;
-      end
-      return 1'b0;
-    endfunction
-  endclass
-
-  typedef struct {
-    ring_word_t word;
-    node_request owner;
-  } ring_entry_t;
-
-  // the node rules and the reference model of one unit
-  class unit_check;
-    int index;
-    bench_log log;
-    trg_model model;
-    logic comparators_known;
-    logic trigger_checked;
-
-    realtime core_reset_low_time;
-    realtime core_reset_high_time;
-    longint ring_reset_low_cycle;
-    longint ring_reset_high_cycle;
-
-    ring_entry_t history [RING_HISTORY];
-    second_word_t second_word;
-    node_request second_owner;
-    logic [3:0] second_status;
-    logic [31:0] second_header;
-    node_request held_request;
-    node_request open_requests [$];
-
-    frame_record_t departed [$];
-    taken_t taken [$];
-    logic [31:0] lone_headers [$];
-    logic [31:0] cut_headers [$];
-    int frames_passed;
-    int dropped_words;
-    int held_responses;
-    int immediate_status [16];
-
-    function new(int index, bench_log log);
-      ring_entry_t idle;
-      this.index = index;
-      this.log = log;
-      model = new();
-      comparators_known = 1'b0;
-      trigger_checked = 1'b1;
-      core_reset_low_time = -1;
-      core_reset_high_time = -2;
-      ring_reset_low_cycle = 0;
-      ring_reset_high_cycle = -1;
-      idle.word = '0;
-      idle.owner = null;
-      foreach (history[i]) history[i] = idle;
-      second_word = SEND_NONE;
-      second_owner = null;
-      held_request = null;
-      frames_passed = 0;
-      dropped_words = 0;
-      held_responses = 0;
-      foreach (immediate_status[i]) immediate_status[i] = 0;
-    endfunction
-
-    function void fail(string message);
-      log.fail($sformatf("unit %0d: %s", index, message));
-    endfunction
-
-    function void expect_equal(string what, longint got, longint expected);
-      if (got != expected) fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
-    endfunction
-
-    // core side
-
-    function void core_clock(logic reset_pin_n, logic trig_out, logic checking);
-      response_t answers [$];
-      model.clock('0, reset_pin_n);
-      if (reset_pin_n == 1'b0 && core_reset_low_time < core_reset_high_time) begin
-        core_reset_low_time = log.edge_time[log.core_edge % 4096];
-        mark_core_reset();
-      end
-      if (reset_pin_n == 1'b1 && core_reset_high_time < core_reset_low_time) begin
-        core_reset_high_time = log.edge_time[log.core_edge % 4096];
-        mark_core_reset();
-      end
-      if (checking && trigger_checked) check_trigger(trig_out);
-      foreach (open_requests[r]) begin
-        answers.delete();
-        foreach (model.hypotheses[h]) model.predict(open_requests[r].write(), open_requests[r].address(), model.hypotheses[h], answers);
-        foreach (answers[a]) open_requests[r].answers[answers[a]] = 1'b1;
-      end
-    endfunction
-
-    function void check_trigger(logic trig_out);
-      if (trig_out !== 1'b0 && trig_out !== 1'b1) begin
-        fail("trig_out is unknown");
-        trigger_checked = 1'b0;
-        return;
-      end
-      if (model.observe_trigger(trig_out) == 0) begin
-        fail($sformatf("trig_out is %0b against the model", trig_out));
-        trigger_checked = 1'b0;
-      end
-    endfunction
-
-    // a core reset disturbs every request in flight
-    function void mark_core_reset();
-      foreach (open_requests[r]) begin
-        open_requests[r].optional = 1'b1;
-        open_requests[r].not_ready_allowed = 1'b1;
-      end
-      if (held_request != null) begin
-        held_request.optional = 1'b1;
-        held_request.not_ready_allowed = 1'b1;
-      end
-    endfunction
-
-    // 2: NOT_READY certain, 1: NOT_READY allowed, 0: NOT_READY wrong
-    function int not_ready_class(realtime sampled);
-      realtime start_certain;
-      if (core_reset_low_time < 0) return 0;
-      if (sampled < core_reset_low_time) return 0;
-      if (core_reset_high_time >= core_reset_low_time && sampled >= core_reset_high_time + 11 * RING_PERIOD) return 0;
-      start_certain = core_reset_low_time + 2 * log.core_period + 3 * RING_PERIOD;
-      if (sampled >= start_certain &&
-          (core_reset_high_time < core_reset_low_time || sampled <= core_reset_high_time + 18 * log.core_period)) return 2;
-      return 1;
-    endfunction
-
-    // ring side
-
-    function void ring_pin(longint cycle, logic value);
-      if (value) ring_reset_high_cycle = cycle + 1;
-      else ring_reset_low_cycle = cycle + 1;
-    endfunction
-
-    function logic in_ring_reset(longint cycle);
-      return ring_reset_low_cycle >= 0 && cycle >= ring_reset_low_cycle &&
-             (ring_reset_high_cycle < ring_reset_low_cycle || cycle <= ring_reset_high_cycle + 2);
-    endfunction
-
-    function void close_request(node_request req);
-      foreach (open_requests[r]) begin
-        if (open_requests[r] == req) begin
-          open_requests.delete(r);
-          break;
-        end
-      end
-    endfunction
-
-    function void finish_request(node_request req, logic [3:0] status);
-      req.done = 1'b1;
-      if (req.control()) void'(model.finish_control(status == STATUS_OK && req.held, log.edge_before(log.ring_edge_time)));
-      close_request(req);
-    endfunction
-
-    function void check_response_header(node_request req, logic [31:0] header);
-      expect_equal("response opcode", header[31:28], {1'b1, req.header[30:28]});
-      expect_equal("response hop count", header[23:20], 0);
-      expect_equal("response bits 19:16", header[19:16], 0);
-      expect_equal("response address", header[15:0], req.address());
-    endfunction
-
-    // the words on ring_in and ring_out at the start of the ring cycle
-    function void ring_clock(ring_word_t in_word, ring_word_t out_word, logic checking);
-      ring_entry_t header;
-      ring_entry_t entry;
-      node_request opening;
-      longint cycle;
-      cycle = log.ring_cycle;
-      if (checking) check_output(out_word);
-
-      // a header for this unit opens its request once its data word follows
-      header = history[(cycle + RING_HISTORY - 1) % RING_HISTORY];
-      if (header.word.valid && header.word.start && header.word.data[23:20] == 0 &&
-          (header.word.data[31:28] == OPCODE_READ || header.word.data[31:28] == OPCODE_WRITE) &&
-          in_word.valid && !in_word.start) begin
-        opening = new(header.word.data, in_word.data, log.ring_edge_time);
-        if (not_ready_class(log.ring_edge_time) != 0) begin
-          opening.optional = 1'b1;
-          opening.not_ready_allowed = 1'b1;
-        end
-        open_requests.push_back(opening);
-        if (opening.control()) model.start_control(in_word.data[0]);
-        history[(cycle + RING_HISTORY - 1) % RING_HISTORY].owner = opening;
-      end
-      entry.word = in_word;
-      entry.owner = null;
-      history[cycle % RING_HISTORY] = entry;
-    endfunction
-
-    function void take_request(ring_entry_t header, ring_word_t out);
-      node_request req;
-      int not_ready;
-      logic [3:0] immediate;
-      logic busy_allowed;
-      req = header.owner;
-      if (req == null) req = new(header.word.data, '0, log.ring_edge_time - RING_PERIOD);
-      taken.push_back('{header.word.data, log.ring_cycle - NODE_CYCLES});
-      not_ready = not_ready_class(log.ring_edge_time - RING_PERIOD);
-      busy_allowed = 1'b0;
-      immediate = NO_ANSWER;
-      if (held_request != null) begin
-        busy_allowed = held_request.optional;
-        if (!held_request.optional) immediate = STATUS_BUSY;
-      end
-      if (immediate == NO_ANSWER && header.word.data[31:28] != OPCODE_READ && header.word.data[31:28] != OPCODE_WRITE) begin
-        immediate = STATUS_BAD_REQUEST;
-      end
-
-      if (!out.valid) begin
-        if (not_ready == 2) fail("request taken while the core is in reset, NOT_READY expected");
-        if (immediate != NO_ANSWER && !(busy_allowed && immediate == STATUS_BAD_REQUEST)) begin
-          fail($sformatf("request held, status %0d expected at once", immediate));
-        end
-        req.held = 1'b1;
-        if (held_request != null) begin
-          if (!held_request.done) begin
-            held_request.done = 1'b1;
-            close_request(held_request);
-          end
-        end
-        held_request = req;
-        if (not_ready != 0) begin
-          req.optional = 1'b1;
-          req.not_ready_allowed = 1'b1;
-        end
-        second_word = SEND_TAKEN_IDLE;
-        return;
-      end
-
-      if (!out.start) fail("immediate response without a header");
-      check_response_header(req, out.data);
-      immediate_status[out.data[27:24]]++;
-      second_status = out.data[27:24];
-      if (not_ready == 2) begin
-        expect_equal("status during a core reset", out.data[27:24], STATUS_NOT_READY);
-      end else if (!(out.data[27:24] == STATUS_NOT_READY && not_ready == 1) &&
-                   !(out.data[27:24] == STATUS_BUSY && busy_allowed)) begin
-        if (immediate == NO_ANSWER) fail($sformatf("immediate status %0d where the request should be held", out.data[27:24]));
-        else expect_equal("immediate status", out.data[27:24], immediate);
-      end
-      second_owner = req;
-      second_header = out.data;
-      second_word = SEND_IMMEDIATE_DATA;
-    endfunction
-
-    // every word leaves two ring cycles after it arrived, unless the node takes or replaces it
-    function void check_output(ring_word_t out);
-      ring_entry_t word;
-      ring_entry_t next;
-      ring_word_t expected;
-      longint cycle;
-      cycle = log.ring_cycle;
-      word = history[(cycle + RING_HISTORY - 2) % RING_HISTORY];
-      next = history[(cycle + RING_HISTORY - 1) % RING_HISTORY];
-
-      // ring reset: two words may still leave as usual, then the output stays idle
-      if (in_ring_reset(cycle) && (cycle >= ring_reset_low_cycle + 2 || out.valid !== 1'b1)) begin
-        if (out.valid !== 1'b0) fail("ring_out_valid high during a ring reset");
-        if (second_word == SEND_FORWARD_DATA || second_word == SEND_RESPONSE_DATA || second_word == SEND_IMMEDIATE_DATA) begin
-          cut_headers.push_back(second_header);
-        end
-        second_word = SEND_NONE;
-        second_owner = null;
-        foreach (open_requests[r]) open_requests[r].done = 1'b1;
-        open_requests.delete();
-        held_request = null;
-        return;
-      end
-
-      if (out.valid !== 1'b0 && out.valid !== 1'b1) begin
-        fail("ring_out_valid is unknown");
-        return;
-      end
-      if (out.valid && $isunknown(out.start)) begin
-        fail("ring_out_start is unknown");
-        return;
-      end
-      // read data of an entry from before arming may be unknown
-      if (out.valid && second_word != SEND_RESPONSE_DATA && $isunknown(out.data)) begin
-        fail("ring_out word is unknown");
-        return;
-      end
-
-      case (second_word)
-        SEND_FORWARD_DATA: begin
-          second_word = SEND_NONE;
-          if (!(out.valid && !out.start && out.data == word.word.data)) begin
-            fail($sformatf("passing data word changed: %0b %0b %h, arrived as %h", out.valid, out.start, out.data, word.word.data));
-          end else begin
-            frames_passed++;
-          end
-          return;
-        end
-        SEND_RESPONSE_DATA, SEND_IMMEDIATE_DATA: begin
-          if (!(out.valid && !out.start)) begin
-            fail("response data word missing");
-          end else begin
-            if (second_word == SEND_RESPONSE_DATA) begin
-              // the first STATUS read tells the model how many comparators the design has
-              if (!comparators_known && second_owner.address() == ADDR_STATUS && second_status == STATUS_OK) begin
-                model.comparators = out.data[27:24];
-                comparators_known = 1'b1;
-              end else if (!second_owner.accepts(second_status, out.data)) begin
-                fail($sformatf("response to %s 0x%h: status %0d data 0x%h is not what the model allows",
-                               second_owner.write() ? "write" : "read", second_owner.address(), second_status, out.data));
-              end else if (!second_owner.write() && !second_owner.optional) begin
-                model.observe_read(second_owner.address(), second_status, out.data);
-              end
-              if (second_owner.write() && second_status == STATUS_OK && !second_owner.control()) begin
-                model.apply_write(second_owner.address(), second_owner.data);
-              end
-              if (held_request == second_owner) held_request = null;
-              held_responses++;
-            end else begin
-              expect_equal("immediate response data", out.data, 0);
-            end
-            departed.push_back('{second_header, out.data, 1'b0});
-          end
-          second_word = SEND_NONE;
-          finish_request(second_owner, second_status);
-          return;
-        end
-        SEND_TAKEN_IDLE: begin
-          second_word = SEND_NONE;
-          if (out.valid) fail("ring_out valid in the second cycle of a taken request");
-          return;
-        end
-        default: ;
-      endcase
-
-      if (!word.word.valid) begin
-        if (!out.valid) begin
-          // handles are tested in their own condition, because the simulators may evaluate both sides of &&
-          if (held_request != null && !next.word.valid) begin
-            if (!held_request.optional &&
-                log.ring_edge_time - 2 * RING_PERIOD > held_request.header_time + READY_RING_CYCLES * RING_PERIOD) begin
-              fail($sformatf("response to 0x%h not placed in a gap of two idle cycles", held_request.address()));
-              held_request.optional = 1'b1;
-            end
-          end
-          return;
-        end
-        if (held_request == null) begin
-          fail($sformatf("unexpected word %0b %h on ring_out", out.start, out.data));
-          return;
-        end
-        if (next.word.valid) fail("response placed in a gap of one idle cycle");
-        if (!out.start) fail("response without a header");
-        check_response_header(held_request, out.data);
-        second_status = out.data[27:24];
-        second_header = out.data;
-        second_owner = held_request;
-        second_word = SEND_RESPONSE_DATA;
-        return;
-      end
-
-      if (!word.word.start) begin
-        if (out.valid) fail("a data word without its header was passed on");
-        dropped_words++;
-        return;
-      end
-
-      if (!next.word.valid || next.word.start) begin
-        if (out.valid) fail($sformatf("header %h without its data word left the node as %0b %h", word.word.data, out.start, out.data));
-        dropped_words++;
-        lone_headers.push_back(word.word.data);
-        return;
-      end
-
-      // passing hop counts
-      expected = word.word;
-      if (word.word.data[31]) begin
-        if (word.word.data[23:20] != 4'hF) expected.data[23:20] = word.word.data[23:20] + 4'd1;
-      end else if (word.word.data[23:20] != 0) begin
-        expected.data[23:20] = word.word.data[23:20] - 4'd1;
-      end else begin
-        take_request(word, out);
-        return;
-      end
-      if (out !== expected) begin
-        fail($sformatf("passing header changed: %0b %0b %h, expected %h", out.valid, out.start, out.data, expected.data));
-      end else begin
-        second_header = out.data;
-        second_word = SEND_FORWARD_DATA;
-      end
-    endfunction
-  endclass
 
   // a request as the master sees it
   class master_request;
@@ -596,6 +99,14 @@ module trg_ring_tb;
     );
   end
 
+  realtime core_high;
+
+  trg_bench_clocks clocks (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_high(core_high)
+  );
+
   // every link passes one chip register on the ring clock, as on the chip
   always @(posedge ring_clk) begin
     ring_in_valid[0] <= master_out_valid;
@@ -612,11 +123,10 @@ module trg_ring_tb;
   end
 
   bench_log log;
-  unit_check units [UNITS];
+  node_check units [UNITS];
+  logic trigger_checked [UNITS];
   logic checking;
   int seed;
-  realtime core_high;
-  realtime core_low;
   logic [UNITS-1:0] core_rst_applied;
   pin_change_t core_plan [$];
   pin_change_t ring_plan [$];
@@ -631,35 +141,15 @@ module trg_ring_tb;
   int master_dropped;
   int arrivals;
 
-  // clocks
-
-  initial begin
-    real period_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    core_high = $floor(period_ns * 500.0) / 1000.0;
-    core_low = period_ns - core_high;
-    core_clk = 1'b0;
-    forever begin
-      #(core_low) core_clk = 1'b1;
-      #(core_high) core_clk = 1'b0;
-    end
-  end
-
-  // the ring clock starts at an odd phase so that its edges walk across the core's
-  initial begin
-    ring_clk = 1'b0;
-    #1.237;
-    forever begin
-      #(RING_PERIOD / 2) ring_clk = 1'b1;
-      #(RING_PERIOD / 2) ring_clk = 1'b0;
-    end
-  end
-
   // core domain: the models take the edge just passed, then the reset pins for the next one are driven
   always @(negedge core_clk) begin
     log.core_edge++;
     log.edge_time[log.core_edge % 4096] = $realtime - core_high;
-    for (int u = 0; u < UNITS; u++) units[u].core_clock(core_rst_applied[u], trig_out[u], checking);
+    for (int u = 0; u < UNITS; u++) begin
+      units[u].core_clock('0, core_rst_applied[u]);
+      if (checking && trigger_checked[u]) check_trigger(u);
+      units[u].collect_answers();
+    end
     for (int i = core_plan.size() - 1; i >= 0; i--) begin
       if (core_plan[i].cycle == log.core_edge) begin
         core_rst_applied[core_plan[i].unit] = core_plan[i].value;
@@ -668,6 +158,18 @@ module trg_ring_tb;
     end
     core_rst_n = core_rst_applied;
   end
+
+  function automatic void check_trigger(int unit);
+    if (trig_out[unit] !== 1'b0 && trig_out[unit] !== 1'b1) begin
+      units[unit].fail("trig_out is unknown");
+      trigger_checked[unit] = 1'b0;
+      return;
+    end
+    if (units[unit].model.observe_trigger(trig_out[unit]) == 0) begin
+      units[unit].fail($sformatf("trig_out is %0b against the model", trig_out[unit]));
+      trigger_checked[unit] = 1'b0;
+    end
+  endfunction
 
   // ring domain
 
@@ -851,23 +353,34 @@ module trg_ring_tb;
     second.expected = '{returned, second.word.data, 1'b0};
   endfunction
 
+  function automatic void queue_words(master_word_t first, master_word_t second);
+    send_queue.push_back(first);
+    send_queue.push_back(second);
+  endfunction
+
   function automatic void queue_filler();
     master_word_t first;
     master_word_t second;
     filler_words(first, second);
-    send_queue.push_back(first);
-    send_queue.push_back(second);
+    queue_words(first, second);
+  endfunction
+
+  // a request that the master waits for, and the two words that carry it
+  function automatic master_request new_request(int unit, logic [3:0] opcode, logic [15:0] address, logic [31:0] data,
+                                                output master_word_t first, output master_word_t second);
+    master_request req;
+    req = new(unit, opcode, address);
+    outstanding.push_back(req);
+    frame_words(req.header(), data, first, second);
+    return req;
   endfunction
 
   function automatic master_request make_request(int unit, logic [3:0] opcode, logic [15:0] address, logic [31:0] data);
     master_request req;
     master_word_t first;
     master_word_t second;
-    req = new(unit, opcode, address);
-    outstanding.push_back(req);
-    frame_words(req.header(), data, first, second);
-    send_queue.push_back(first);
-    send_queue.push_back(second);
+    req = new_request(unit, opcode, address, data, first, second);
+    queue_words(first, second);
     return req;
   endfunction
 
@@ -888,9 +401,7 @@ module trg_ring_tb;
     master_request req;
     master_word_t first;
     master_word_t second;
-    req = new(unit, opcode, address);
-    outstanding.push_back(req);
-    frame_words(req.header(), data, first, second);
+    req = new_request(unit, opcode, address, data, first, second);
     place_words(cycle, first, second);
     return req;
   endfunction
@@ -967,10 +478,6 @@ module trg_ring_tb;
       if (units[unit].taken[i].header == header && units[unit].taken[i].cycle == cycle) return;
     end
     log.fail($sformatf("unit %0d did not take the request %h in ring cycle %0d", unit, header, cycle));
-  endfunction
-
-  function automatic logic [15:0] stage_config_address(int s);
-    return ADDR_STAGE_BASE + 16'h20 * s;
   endfunction
 
   function automatic logic [31:0] stage_config_value(int unit);
@@ -1293,8 +800,14 @@ module trg_ring_tb;
   endfunction
 
   initial begin
-    log = new();
-    for (int u = 0; u < UNITS; u++) units[u] = new(u, log);
+    log = new("same_address");
+    fork
+      log.watchdog();
+    join_none
+    for (int u = 0; u < UNITS; u++) begin
+      units[u] = new($sformatf("unit %0d: ", u), log);
+      trigger_checked[u] = 1'b1;
+    end
     checking = 1'b0;
     arrivals = 0;
     master_dropped = 0;
@@ -1309,12 +822,6 @@ module trg_ring_tb;
     idle_hit_addr = '0;
     idle_action = '0;
     idle_bits = '0;
-    begin
-      real period_ns;
-      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-      log.core_period = period_ns;
-    end
-    if (!$value$plusargs("test=%s", log.test_name)) log.test_name = "same_address";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
@@ -1328,17 +835,7 @@ module trg_ring_tb;
     drain_ring();
     ring_cycles(40);
     check_totals();
-    $display("run %s: %0d errors", log.test_name, log.errors);
-    if (log.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  end
-
-  // watchdog
-  initial begin
-    #2ms;
-    $display("BENCH FAIL %s: watchdog", log.test_name);
-    $finish;
+    log.finish();
   end
 
 endmodule

@@ -4,76 +4,13 @@ module trg_tb;
 
   import trg_pkg::*;
   import trg_model_pkg::*;
-
-  localparam realtime RING_PERIOD = 4.0;
-  localparam int RING_HISTORY = 64;
-  localparam int READY_RING_CYCLES = 24;
-  localparam logic [3:0] NO_ANSWER = 4'hF;
-
-  typedef enum int {
-    SEND_NONE,
-    SEND_FORWARD_DATA,
-    SEND_RESPONSE_DATA,
-    SEND_IMMEDIATE_DATA,
-    SEND_TAKEN_IDLE
-  } second_word_t;
+  import trg_bench_pkg::*;
 
   typedef enum int {
     TAPS_IDLE,
     TAPS_RANDOM,
     TAPS_QUIET
   } tap_mode_t;
-
-  class request;
-    logic [3:0] opcode;
-    logic [3:0] hop;
-    logic [15:0] address;
-    logic [31:0] data;
-    logic open;
-    logic held;
-    logic done;
-    logic optional;
-    logic not_ready_allowed;
-    logic control;
-    realtime header_time;
-    logic answers [response_t];
-    logic [3:0] status;
-    logic [31:0] result;
-
-    function new(logic [3:0] opcode, logic [15:0] address, logic [31:0] data, logic [3:0] hop);
-      this.opcode = opcode;
-      this.address = address;
-      this.data = data;
-      this.hop = hop;
-      open = 1'b0;
-      held = 1'b0;
-      done = 1'b0;
-      optional = 1'b0;
-      not_ready_allowed = 1'b0;
-      control = (opcode == OPCODE_WRITE && address == ADDR_CONTROL);
-      status = NO_ANSWER;
-      result = '0;
-    endfunction
-
-    function logic write();
-      return opcode == OPCODE_WRITE;
-    endfunction
-
-    function logic accepts(logic [3:0] got_status, logic [31:0] got_data);
-      if (got_status == STATUS_NOT_READY && not_ready_allowed && got_data == 0) return 1'b1;
-      foreach (answers[answer]) begin
-        if (answer.status == got_status && ((answer.data ^ got_data) & answer.care) == 0) return 1'b1;
-      end
-      return 1'b0;
-    endfunction
-  endclass
-
-  typedef struct {
-    logic valid;
-    logic start;
-    logic [31:0] data;
-    request owner;
-  } ring_word_t;
 
   // ports
   logic core_clk;
@@ -118,13 +55,18 @@ module trg_tb;
     .scan_out(scan_out)
   );
 
-  trg_model model;
-  string test_name;
-  int seed;
-  int errors;
-  realtime core_period;
   realtime core_high;
-  realtime core_low;
+
+  trg_bench_clocks clocks (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_high(core_high)
+  );
+
+  bench_log log;
+  node_check node;
+  trg_model model;
+  int seed;
 
   // core side
   tap_t tap_driven;
@@ -135,8 +77,6 @@ module trg_tb;
   tap_t match_tap;
   longint match_first;
   longint match_last;
-  longint core_edge;
-  realtime edge_time [4096];
   logic checking;
   int triggers_seen;
   longint expected_trigger [$];
@@ -144,9 +84,6 @@ module trg_tb;
   int expected_delay [$];
   int worst_latency = 0;
   longint trigger_edges [$];
-  realtime core_reset_low_time;
-  realtime core_reset_high_time;
-  logic comparators_known;
   logic allow_free_triggers;
   logic core_rst_applied;
 
@@ -159,64 +96,12 @@ module trg_tb;
   longint sweep_base;
 
   // ring side
-  ring_word_t send_queue [$];
-  ring_word_t ring_history [RING_HISTORY];
-  longint ring_cycle;
-  realtime ring_edge_time;
-  second_word_t second_word;
-  request second_owner;
-  logic [3:0] second_status;
-  request held_request;
-  request open_requests [$];
-  longint ring_reset_low_cycle;
-  longint ring_reset_high_cycle;
-  int frames_passed;
+  ring_entry_t send_queue [$];
+  ring_entry_t last_sent;
   logic ring_rst_wanted;
-  request first_after_reset;
-  int completed_requests;
-  int dropped_words;
-  int passing_response_hops [16];
-  int passing_request_hops [16];
-  int own_held_responses;
-  int own_immediate_status [16];
+  ring_request first_after_reset;
   logic record_headers;
   logic [31:0] recorded_headers [$];
-
-  // clocks
-
-  initial begin
-    real period_ns;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
-    core_period = period_ns;
-    core_high = $floor(period_ns * 500.0) / 1000.0;
-    core_low = period_ns - core_high;
-    core_clk = 1'b0;
-    forever begin
-      #(core_low) core_clk = 1'b1;
-      #(core_high) core_clk = 1'b0;
-    end
-  end
-
-  // the ring clock starts at an odd phase so that its edges walk across the core's
-  initial begin
-    ring_clk = 1'b0;
-    #1.237;
-    forever begin
-      #(RING_PERIOD / 2) ring_clk = 1'b1;
-      #(RING_PERIOD / 2) ring_clk = 1'b0;
-    end
-  end
-
-  // failure reporting
-
-  function void fail(string message);
-    errors++;
-    $display("BENCH FAIL %s: %s (core edge %0d, ring cycle %0d, %0t)", test_name, message, core_edge, ring_cycle, $realtime);
-  endfunction
-
-  function void expect_equal(string what, longint got, longint expected);
-    if (got != expected) fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
-  endfunction
 
   // taps
 
@@ -246,22 +131,14 @@ module trg_tb;
 
   // core domain: the model takes the edge just passed, then the next tap is driven
   always @(negedge core_clk) begin
-    core_edge++;
-    edge_time[core_edge % 4096] = $realtime - core_high;
-    model.clock(tap_driven, core_rst_applied);
-    if (core_rst_applied == 1'b0 && core_reset_low_time < core_reset_high_time) begin
-      core_reset_low_time = $realtime - core_high;
-      mark_core_reset();
-    end
-    if (core_rst_applied == 1'b1 && core_reset_high_time < core_reset_low_time) begin
-      core_reset_high_time = $realtime - core_high;
-      mark_core_reset();
-    end
+    log.core_edge++;
+    log.edge_time[log.core_edge % 4096] = $realtime - core_high;
+    node.core_clock(tap_driven, core_rst_applied);
     check_trigger();
-    collect_answers();
+    node.collect_answers();
 
-    tap_driven = next_tap(core_edge + 1);
-    injected.delete(core_edge + 1);
+    tap_driven = next_tap(log.core_edge + 1);
+    injected.delete(log.core_edge + 1);
     {tap_window, tap_hit_addr, tap_action, tap_hit, tap_valid} = tap_driven;
     core_rst_applied = core_rst_driven;
     core_rst_n = core_rst_applied;
@@ -272,26 +149,26 @@ module trg_tb;
     logic predicted;
     if (!checking) return;
     if (trig_out !== 1'b0 && trig_out !== 1'b1) begin
-      fail("trig_out is unknown");
+      log.fail("trig_out is unknown");
       return;
     end
     predicted = 1'b0;
     foreach (model.hypotheses[h]) predicted |= model.hypotheses[h].trig;
     kept = model.observe_trigger(trig_out);
     if (kept == 0) begin
-      fail($sformatf("trig_out is %0b, the model predicts %0b", trig_out, predicted));
+      log.fail($sformatf("trig_out is %0b, the model predicts %0b", trig_out, predicted));
       model.hypotheses.push_back(model.reset_state());
       checking = 1'b0;
       return;
     end
     if (trig_out) begin
       triggers_seen++;
-      trigger_edges.push_back(core_edge);
+      trigger_edges.push_back(log.core_edge);
       if (expected_trigger.size() == 0) begin
-        if (!allow_free_triggers) fail("trigger with no triggering packet outstanding");
+        if (!allow_free_triggers) log.fail("trigger with no triggering packet outstanding");
       end else begin
-        expect_equal("trigger edge", core_edge, expected_trigger[0]);
-        if (core_edge - expected_tap_edge[0] + 1 - expected_delay[0] > worst_latency) worst_latency = int'(core_edge - expected_tap_edge[0] + 1 - expected_delay[0]);
+        log.expect_equal("trigger edge", log.core_edge, expected_trigger[0]);
+        if (log.core_edge - expected_tap_edge[0] + 1 - expected_delay[0] > worst_latency) worst_latency = int'(log.core_edge - expected_tap_edge[0] + 1 - expected_delay[0]);
         void'(expected_trigger.pop_front());
         void'(expected_tap_edge.pop_front());
         void'(expected_delay.pop_front());
@@ -306,359 +183,86 @@ module trg_tb;
     expected_delay.push_back(line_delay);
   endtask
 
-  // every open request collects what the core may answer at this edge
-  function void collect_answers();
-    response_t answers [$];
-    foreach (open_requests[r]) begin
-      answers.delete();
-      foreach (model.hypotheses[h]) model.predict(open_requests[r].write(), open_requests[r].address, model.hypotheses[h], answers);
-      foreach (answers[a]) open_requests[r].answers[answers[a]] = 1'b1;
-    end
-  endfunction
-
-  function void close_request(request req);
-    foreach (open_requests[r]) begin
-      if (open_requests[r] == req) begin
-        open_requests.delete(r);
-        break;
-      end
-    end
-    req.open = 1'b0;
-  endfunction
-
-  // a core reset disturbs every request in flight
-  function void mark_core_reset();
-    foreach (open_requests[r]) begin
-      open_requests[r].optional = 1'b1;
-      open_requests[r].not_ready_allowed = 1'b1;
-    end
-    if (held_request != null) begin
-      held_request.optional = 1'b1;
-      held_request.not_ready_allowed = 1'b1;
-    end
-  endfunction
-
-  function longint edge_before(realtime moment);
-    longint n;
-    n = core_edge;
-    while (n > 0 && core_edge - n < 4000 && edge_time[n % 4096] >= moment) n--;
-    return n;
-  endfunction
-
   // ring side
 
-  function int not_ready_class(realtime sampled);
-    realtime start_certain;
-    if (core_reset_low_time < 0) return 0;
-    if (sampled < core_reset_low_time) return 0;
-    if (core_reset_high_time >= core_reset_low_time && sampled >= core_reset_high_time + 11 * RING_PERIOD) return 0;
-    start_certain = core_reset_low_time + 2 * core_period + 3 * RING_PERIOD;
-    if (sampled >= start_certain &&
-        (core_reset_high_time < core_reset_low_time || sampled <= core_reset_high_time + 18 * core_period)) return 2;
-    return 1;
-  endfunction
-
-  function ring_word_t idle_word();
-    ring_word_t word;
-    word.valid = 1'b0;
-    word.start = 1'b0;
-    word.data = '0;
-    word.owner = null;
-    return word;
-  endfunction
-
-  function void finish_request(request req, logic [3:0] status, logic [31:0] data);
-    req.status = status;
-    req.result = data;
-    req.done = 1'b1;
-    if (req.held && status != STATUS_NOT_READY) completed_requests++;
-    if (req.control) void'(model.finish_control(status == STATUS_OK && req.held, edge_before(ring_edge_time)));
-    close_request(req);
-  endfunction
-
-  function void check_response_header(request req, logic [31:0] header);
-    expect_equal("response opcode", header[31:28], {1'b1, req.opcode[2:0]});
-    expect_equal("response hop count", header[23:20], 0);
-    expect_equal("response bits 19:16", header[19:16], 0);
-    expect_equal("response address", header[15:0], req.address);
-  endfunction
-
-  // immediate answers of the node, in order of precedence
-  function void take_request(ring_word_t header, logic out_valid, logic out_start, logic [31:0] out_data);
-    request req;
-    int not_ready;
-    logic [3:0] immediate;
-    logic busy_allowed;
-    req = header.owner;
-    not_ready = not_ready_class(ring_edge_time - RING_PERIOD);
-    busy_allowed = 1'b0;
-    immediate = NO_ANSWER;
-    if (held_request != null) begin
-      busy_allowed = held_request.optional;
-      if (!held_request.optional) immediate = STATUS_BUSY;
-    end
-    if (immediate == NO_ANSWER && header.data[31:28] != OPCODE_READ && header.data[31:28] != OPCODE_WRITE) immediate = STATUS_BAD_REQUEST;
-    if (req == null) begin
-      fail("a request for this node that the bench did not make");
-      return;
-    end
-    if (!out_valid) begin
-      if (not_ready == 2) fail("request taken while the core is in reset, NOT_READY expected");
-      if (immediate != NO_ANSWER && !(busy_allowed && immediate == STATUS_BAD_REQUEST)) begin
-        fail($sformatf("request held, status %0d expected at once", immediate));
-      end
-      req.held = 1'b1;
-      if (held_request != null) begin
-        if (!held_request.done) begin
-          held_request.done = 1'b1;
-          close_request(held_request);
-        end
-      end
-      held_request = req;
-      if (not_ready != 0) begin
-        req.optional = 1'b1;
-        req.not_ready_allowed = 1'b1;
-      end
-      second_word = SEND_TAKEN_IDLE;
-      return;
-    end
-    if (!out_start) fail("immediate response without a header");
-    check_response_header(req, out_data);
-    own_immediate_status[out_data[27:24]]++;
-    second_status = out_data[27:24];
-    if (not_ready == 2) expect_equal("status during core reset", out_data[27:24], STATUS_NOT_READY);
-    else if (!(out_data[27:24] == STATUS_NOT_READY && not_ready == 1) &&
-             !(out_data[27:24] == STATUS_BUSY && busy_allowed)) begin
-      if (immediate == NO_ANSWER) fail($sformatf("immediate status %0d where the request should be held", out_data[27:24]));
-      else expect_equal("immediate status", out_data[27:24], immediate);
-    end
-    second_owner = req;
-    second_word = SEND_IMMEDIATE_DATA;
-  endfunction
-
-  function void check_ring_output(logic out_valid, logic out_start, logic [31:0] out_data);
-    ring_word_t word;
-    ring_word_t next;
-    ring_word_t expected;
-    word = ring_history[(ring_cycle + RING_HISTORY - 2) % RING_HISTORY];
-    next = ring_history[(ring_cycle + RING_HISTORY - 1) % RING_HISTORY];
-
-    // ring reset: two cycles may still pass, then the output stays idle
-    if (ring_reset_low_cycle >= 0 && ring_cycle >= ring_reset_low_cycle &&
-        (ring_reset_high_cycle < ring_reset_low_cycle || ring_cycle <= ring_reset_high_cycle + 2)) begin
-      if (ring_cycle >= ring_reset_low_cycle + 2 && out_valid !== 1'b0) fail("ring_out_valid high during a ring reset");
-      second_word = SEND_NONE;
-      completed_requests = 0;
-      if (held_request != null) begin
-        held_request.done = 1'b1;
-        close_request(held_request);
-        held_request = null;
-      end
-      return;
-    end
-
-    if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
-      fail("ring_out_valid is unknown");
-      return;
-    end
-    // read data of an entry from before arming may be unknown; the model leaves those bits free
-    if (out_valid && $isunknown(out_start)) begin
-      fail("ring_out_start is unknown");
-      return;
-    end
-    if (out_valid && second_word != SEND_RESPONSE_DATA && $isunknown(out_data)) begin
-      fail("ring_out word is unknown");
-      return;
-    end
-    if (record_headers && out_valid && out_start) recorded_headers.push_back(out_data);
-
-    case (second_word)
-      SEND_FORWARD_DATA: begin
-        second_word = SEND_NONE;
-        if (!(out_valid == word.valid && out_start == word.start && out_data == word.data)) begin
-          fail($sformatf("passing data word changed: %0b %0b %h, sent %0b %0b %h", out_valid, out_start, out_data, word.valid, word.start, word.data));
-        end else frames_passed++;
-        return;
-      end
-      SEND_RESPONSE_DATA, SEND_IMMEDIATE_DATA: begin
-        if (!(out_valid && !out_start)) fail("response data word missing");
-        if (second_word == SEND_RESPONSE_DATA) begin
-          // the first STATUS read tells the model how many comparators the design has
-          if (!comparators_known && second_owner.address == ADDR_STATUS && second_status == STATUS_OK) begin
-            model.comparators = out_data[27:24];
-            comparators_known = 1'b1;
-          end else if (!second_owner.accepts(second_status, out_data)) begin
-            fail($sformatf("response to %s 0x%h: status %0d data 0x%h is not what the model allows",
-                           second_owner.write() ? "write" : "read", second_owner.address, second_status, out_data));
-          end else if (!second_owner.write() && !second_owner.optional) begin
-            model.observe_read(second_owner.address, second_status, out_data);
-          end
-          if (second_owner.write() && second_status == STATUS_OK && !second_owner.control) begin
-            model.apply_write(second_owner.address, second_owner.data);
-          end
-          if (held_request == second_owner) held_request = null;
-        end else begin
-          expect_equal("immediate response data", out_data, 0);
-        end
-        second_word = SEND_NONE;
-        finish_request(second_owner, second_status, out_data);
-        return;
-      end
-      SEND_TAKEN_IDLE: begin
-        second_word = SEND_NONE;
-        if (out_valid) fail("ring_out valid in the second cycle of a taken request");
-        return;
-      end
-      default: ;
-    endcase
-
-    if (!word.valid) begin
-      if (!out_valid) begin
-        if (held_request != null && !next.valid) begin
-          if (!held_request.optional &&
-              ring_edge_time - 2 * RING_PERIOD > held_request.header_time + READY_RING_CYCLES * RING_PERIOD) begin
-            fail($sformatf("response to 0x%h not placed in a gap of two idle cycles", held_request.address));
-            held_request.optional = 1'b1;
-          end
-        end
-        return;
-      end
-      if (held_request == null) begin
-        fail($sformatf("unexpected word %0b %h on ring_out", out_start, out_data));
-        return;
-      end
-      if (next.valid) fail("response placed in a gap of one idle cycle");
-      if (!out_start) fail("response without a header");
-      check_response_header(held_request, out_data);
-      own_held_responses++;
-      second_status = out_data[27:24];
-      second_owner = held_request;
-      second_word = SEND_RESPONSE_DATA;
-      return;
-    end
-
-    if (!word.start) begin
-      if (out_valid) fail("a data word without its header was passed on");
-      dropped_words++;
-      return;
-    end
-
-    // header without its data word
-    if (!next.valid || next.start) begin
-      if (out_valid) fail($sformatf("header %h without its data word left the node as %0b %h", word.data, out_start, out_data));
-      dropped_words++;
-      return;
-    end
-
-    // passing hop counts
-    expected = word;
-    if (word.data[31]) begin
-      if (word.data[23:20] != 4'hF) expected.data[23:20] = word.data[23:20] + 4'd1;
-      second_word = SEND_FORWARD_DATA;
-    end else if (word.data[23:20] != 0) begin
-      expected.data[23:20] = word.data[23:20] - 4'd1;
-      second_word = SEND_FORWARD_DATA;
-    end else begin
-      take_request(word, out_valid, out_start, out_data);
-      return;
-    end
-    if (!(out_valid == expected.valid && out_start == expected.start && out_data == expected.data)) begin
-      fail($sformatf("passing header changed: %0b %0b %h, expected %h", out_valid, out_start, out_data, expected.data));
-      second_word = SEND_NONE;
-    end else if (word.data[31]) begin
-      passing_response_hops[word.data[23:20]]++;
-    end else begin
-      passing_request_hops[word.data[23:20]]++;
-    end
+  function ring_entry_t idle_word();
+    ring_entry_t entry;
+    entry.word = '0;
+    entry.owner = null;
+    return entry;
   endfunction
 
   always @(negedge ring_clk) begin
-    ring_word_t word;
-    ring_word_t header;
-    request opening;
-    ring_cycle++;
-    ring_edge_time = $realtime - RING_PERIOD / 2;
-    if (checking) check_ring_output(ring_out_valid, ring_out_start, ring_out_data);
-
-    if (ring_rst_wanted != ring_rst_n) begin
-      if (ring_rst_wanted) ring_reset_high_cycle = ring_cycle + 1;
-      else ring_reset_low_cycle = ring_cycle + 1;
-      ring_rst_n = ring_rst_wanted;
-    end
+    ring_entry_t entry;
+    log.ring_cycle++;
+    log.ring_edge_time = $realtime - RING_PERIOD / 2;
 
     // the first transfer after a ring reset is the one sampled on the second edge
-    if (first_after_reset != null && ring_rst_n && ring_cycle == ring_reset_high_cycle + 1) begin
-      send_frame({first_after_reset.opcode, 4'd0, first_after_reset.hop, 4'd0, first_after_reset.address},
-                 first_after_reset.data, first_after_reset);
+    if (first_after_reset != null && ring_rst_n && log.ring_cycle == node.ring_reset_high_cycle + 1) begin
+      send_frame(first_after_reset.header, first_after_reset.data, first_after_reset);
       first_after_reset = null;
     end
 
-    if (send_queue.size() > 0) word = send_queue.pop_front();
-    else word = idle_word();
-    ring_history[ring_cycle % RING_HISTORY] = word;
-    ring_in_valid = word.valid;
-    ring_in_start = word.start;
-    ring_in_data = word.data;
+    if (send_queue.size() > 0) entry = send_queue.pop_front();
+    else entry = idle_word();
+    ring_in_valid = entry.word.valid;
+    ring_in_start = entry.word.start;
+    ring_in_data = entry.word.data;
+    node.ring_clock(entry.word, '{ring_out_valid, ring_out_start, ring_out_data}, checking, entry.owner);
+    if (checking && record_headers && ring_out_valid === 1'b1 && ring_out_start === 1'b1) recorded_headers.push_back(ring_out_data);
 
-    // the header sampled at the last edge opens its request to the core once its data word follows
-    header = ring_history[(ring_cycle + RING_HISTORY - 1) % RING_HISTORY];
-    opening = header.owner;
-    if (opening != null && header.valid && header.start && header.data[23:20] == 0 && word.valid && !word.start &&
-        (header.data[31:28] == OPCODE_READ || header.data[31:28] == OPCODE_WRITE)) begin
-      if (opening.open || opening.done) opening = null;
-    end else begin
-      opening = null;
+    // every frame for this unit carries the request that the bench made for it
+    if (checking && last_sent.owner == null && last_sent.word.valid && last_sent.word.start && !last_sent.word.data[31] &&
+        last_sent.word.data[23:20] == 0 && entry.word.valid && !entry.word.start) begin
+      log.fail("a request for this node that the bench did not make");
     end
-    if (opening != null) begin
-      opening.open = 1'b1;
-      opening.header_time = ring_edge_time;
-      if (not_ready_class(ring_edge_time) != 0) begin
-        opening.optional = 1'b1;
-        opening.not_ready_allowed = 1'b1;
-      end
-      open_requests.push_back(opening);
-      if (opening.control) model.start_control(opening.data[0]);
+    last_sent = entry;
+
+    if (ring_rst_wanted != ring_rst_n) begin
+      node.ring_pin(log.ring_cycle, ring_rst_wanted);
+      ring_rst_n = ring_rst_wanted;
     end
   end
 
   // ring transactions
 
-  function automatic void send_frame(logic [31:0] header, logic [31:0] data, request owner);
-    ring_word_t word;
-    word.valid = 1'b1;
-    word.start = 1'b1;
-    word.data = header;
-    word.owner = owner;
-    send_queue.push_back(word);
-    word.start = 1'b0;
-    word.data = data;
-    send_queue.push_back(word);
+  function automatic void send_frame(logic [31:0] header, logic [31:0] data, ring_request owner);
+    ring_entry_t entry;
+    entry.word = '{1'b1, 1'b1, header};
+    entry.owner = owner;
+    send_queue.push_back(entry);
+    entry.word = '{1'b1, 1'b0, data};
+    send_queue.push_back(entry);
   endfunction
 
   task automatic send_idle(int cycles);
     repeat (cycles) send_queue.push_back(idle_word());
   endtask
 
-  function automatic request make_request(logic [3:0] opcode, logic [15:0] address, logic [31:0] data, logic [3:0] hop = 0);
-    request req;
-    req = new(opcode, address, data, hop);
-    send_frame({opcode, 4'd0, hop, 4'd0, address}, data, req);
+  function automatic ring_request new_request(logic [3:0] opcode, logic [15:0] address, logic [31:0] data, logic [3:0] hop = 0);
+    ring_request req;
+    req = new({opcode, 4'd0, hop, 4'd0, address}, data);
     return req;
   endfunction
 
-  task automatic wait_request(request req, int limit = 400);
+  function automatic ring_request make_request(logic [3:0] opcode, logic [15:0] address, logic [31:0] data, logic [3:0] hop = 0);
+    ring_request req;
+    req = new_request(opcode, address, data, hop);
+    send_frame(req.header, data, req);
+    return req;
+  endfunction
+
+  task automatic wait_request(ring_request req, int limit = 400);
     repeat (limit) begin
       if (req.done) return;
       @(posedge ring_clk);
     end
-    if (!req.optional) fail($sformatf("no response to the request for 0x%h", req.address));
-    req.done = 1'b1;
-    close_request(req);
-    if (held_request == req) held_request = null;
+    if (!req.optional) log.fail($sformatf("no response to the request for 0x%h", req.address()));
+    node.give_up(req);
   endtask
 
   task automatic access(logic [3:0] opcode, logic [15:0] address, logic [31:0] data, output logic [3:0] status, output logic [31:0] result);
-    request req;
+    ring_request req;
     req = make_request(opcode, address, data);
     wait_request(req);
     status = req.status;
@@ -669,13 +273,13 @@ module trg_tb;
     logic [3:0] status;
     logic [31:0] result;
     access(OPCODE_WRITE, address, data, status, result);
-    if (status != expected) fail($sformatf("write of 0x%h got status %0d, %0d wanted by the test", address, status, expected));
+    if (status != expected) log.fail($sformatf("write of 0x%h got status %0d, %0d wanted by the test", address, status, expected));
   endtask
 
   task automatic read_register(logic [15:0] address, output logic [31:0] result, input logic [3:0] expected = STATUS_OK);
     logic [3:0] status;
     access(OPCODE_READ, address, 0, status, result);
-    if (status != expected) fail($sformatf("read of 0x%h got status %0d, %0d wanted by the test", address, status, expected));
+    if (status != expected) log.fail($sformatf("read of 0x%h got status %0d, %0d wanted by the test", address, status, expected));
   endtask
 
   task automatic arm();
@@ -695,22 +299,6 @@ module trg_tb;
   endtask
 
   // register helpers
-
-  function automatic logic [15:0] stage_config_address(int s);
-    return ADDR_STAGE_BASE + 16'h20 * s;
-  endfunction
-
-  function automatic logic [15:0] compare_address(int s, int k, int field);
-    return ADDR_STAGE_BASE + 16'h20 * s + 16'h8 + 4 * k + field;
-  endfunction
-
-  function automatic logic [15:0] level_address(int l, int field);
-    return ADDR_LEVEL_BASE + 8 * l + field;
-  endfunction
-
-  function automatic logic [15:0] snapshot_address(int s, int depth, int word);
-    return ADDR_SNAPSHOT_BASE + 16'h400 * s + 4 * depth + word;
-  endfunction
 
   task automatic set_stage(int s, int line_delay, int freeze_offset, int word0 = 0, int word1 = 1, int word2 = 2);
     write_register(stage_config_address(s), {5'd0, 3'(word2), 1'b0, 3'(word1), 1'b0, 3'(word0), 3'd0, 5'(freeze_offset), 3'd0, 5'(line_delay)});
@@ -766,14 +354,14 @@ module trg_tb;
       if (triggers_seen != seen) return;
       @(negedge core_clk);
     end
-    fail("no trigger");
+    log.fail("no trigger");
   endtask
 
   task automatic check_no_trigger(int cycles);
     int seen;
     seen = triggers_seen;
     core_cycles(cycles);
-    if (triggers_seen != seen) fail("unexpected trigger");
+    if (triggers_seen != seen) log.fail("unexpected trigger");
   endtask
 
   // resets
@@ -803,7 +391,7 @@ module trg_tb;
     checking = 1'b1;
     ring_cycles(12);
     read_register(ADDR_STATUS, result);
-    if (result[27:24] < 3 || result[27:24] > 6) fail($sformatf("STATUS reports %0d comparators", result[27:24]));
+    if (result[27:24] < 3 || result[27:24] > 6) log.fail($sformatf("STATUS reports %0d comparators", result[27:24]));
     model.comparators = result[27:24];
   endtask
 
@@ -818,7 +406,7 @@ module trg_tb;
   endtask
 
   function automatic core_state_t only_state();
-    if (model.hypotheses.size() != 1) fail($sformatf("the model holds %0d readings of the core", model.hypotheses.size()));
+    if (model.hypotheses.size() != 1) log.fail($sformatf("the model holds %0d readings of the core", model.hypotheses.size()));
     return model.hypotheses[0];
   endfunction
 
@@ -856,7 +444,7 @@ module trg_tb;
     packet.valid[5] = 1'b1;
     packet.hit[5] = 1'b1;
     packet = place_field(packet, 5, 12, 32'hC0DE_F00D);
-    trigger_tap = core_edge + 2;
+    trigger_tap = log.core_edge + 2;
     inject(trigger_tap, packet);
     expect_trigger_from(trigger_tap, line_delay[5]);
     wait_trigger(100);
@@ -864,10 +452,10 @@ module trg_tb;
     tap_mode = TAPS_IDLE;
 
     read_register(ADDR_STATUS, result);
-    expect_equal("frozen stages", result[15:8], 8'hFF);
+    log.expect_equal("frozen stages", result[15:8], 8'hFF);
     for (int s = 0; s < STAGES; s++) begin
       read_register(stage_config_address(s) + 1, result);
-      expect_equal("stage entries", result[8:0], 256);
+      log.expect_equal("stage entries", result[8:0], 256);
     end
 
     state = only_state();
@@ -877,9 +465,9 @@ module trg_tb;
     for (int s = 0; s < STAGES; s++) begin
       for (int depth = 0; depth < BUFFER_DEPTH; depth++) begin
         int errors_before;
-        errors_before = errors;
+        errors_before = log.errors;
         check_entry(s, depth);
-        if (errors == errors_before) begin
+        if (log.errors == errors_before) begin
           vectors++;
           if (state.stage[s].last_tap - depth < first_tap) first_tap = state.stage[s].last_tap - depth;
           if (state.stage[s].last_tap > last_tap) last_tap = state.stage[s].last_tap;
@@ -887,9 +475,9 @@ module trg_tb;
       end
     end
     entry = model.snapshot_entry(state, 5, 200 + line_delay[5] + 4, known);
-    expect_equal("triggering packet at count + d + 4", entry[123:0], model.entry_of(packet, 5) & {124{1'b1}});
+    log.expect_equal("triggering packet at count + d + 4", entry[123:0], model.entry_of(packet, 5) & {124{1'b1}});
     $display("FIGURE vectors_per_cycle %0.3f", real'(vectors) / real'(last_tap - first_tap + 1));
-    $display("FIGURE cycles %0d", core_edge);
+    $display("FIGURE cycles %0d", log.core_edge);
   endtask
 
   // hits left in a 31-stage line at disarm must not trigger after re-arm
@@ -919,7 +507,7 @@ module trg_tb;
     set_level(0, vector_bit(2, 0), vector_bit(2, 0), 1);
     arm();
     check_no_trigger(80);
-    trigger_tap = core_edge + 2;
+    trigger_tap = log.core_edge + 2;
     inject(trigger_tap, packet);
     expect_trigger_from(trigger_tap, 31);
     wait_trigger(60);
@@ -938,7 +526,7 @@ module trg_tb;
     arm();
     arm();
     check_no_trigger(60);
-    trigger_tap = core_edge + 2;
+    trigger_tap = log.core_edge + 2;
     inject(trigger_tap, packet);
     inject(trigger_tap + 3, packet);
     expect_trigger_from(trigger_tap + 3, 31);
@@ -990,7 +578,7 @@ module trg_tb;
       write_register(ADDR_POST_TRIGGER, counts[c]);
       arm();
       core_cycles(300);
-      packet_tap = core_edge + 2;
+      packet_tap = log.core_edge + 2;
       inject(packet_tap, trigger_packet());
       expect_trigger_from(packet_tap, 0);
       wait_trigger(40);
@@ -998,42 +586,42 @@ module trg_tb;
 
       // re-arm about 100 cycles after the trigger
       core_cycles(85);
-      header_edge = core_edge;
+      header_edge = log.core_edge;
       arm();
       read_register(ADDR_STATUS, result);
-      expect_equal("triggered after a re-arm", result[1], 0);
-      expect_equal("frozen stages after a re-arm", result[15:8], 0);
+      log.expect_equal("triggered after a re-arm", result[1], 0);
+      log.expect_equal("frozen stages after a re-arm", result[15:8], 0);
       read_register(stage_config_address(3) + 1, result);
-      if (result[8:0] > core_edge - header_edge) fail($sformatf("%0d entries %0d cycles after a re-arm", result[8:0], core_edge - header_edge));
+      if (result[8:0] > log.core_edge - header_edge) log.fail($sformatf("%0d entries %0d cycles after a re-arm", result[8:0], log.core_edge - header_edge));
 
       // every stage would have frozen from the first trigger by now
-      if (first_trigger + 400 > core_edge) core_cycles(int'(first_trigger + 400 - core_edge));
+      if (first_trigger + 400 > log.core_edge) core_cycles(int'(first_trigger + 400 - log.core_edge));
       read_register(ADDR_STATUS, result);
-      expect_equal("triggered long after a re-arm", result[1], 0);
-      expect_equal("frozen stages long after a re-arm", result[15:8], 0);
-      expect_equal("capturing stages long after a re-arm", result[23:16], 8'hFF);
+      log.expect_equal("triggered long after a re-arm", result[1], 0);
+      log.expect_equal("frozen stages long after a re-arm", result[15:8], 0);
+      log.expect_equal("capturing stages long after a re-arm", result[23:16], 8'hFF);
 
       // second trigger
       packet = trigger_packet();
-      packet_tap = core_edge + 2;
+      packet_tap = log.core_edge + 2;
       inject(packet_tap, packet);
       expect_trigger_from(packet_tap, 0);
       wait_trigger(40);
       core_cycles(counts[c] + 31 + 10);
       read_register(ADDR_STATUS, result);
-      expect_equal("frozen stages after the second trigger", result[15:8], 8'hFF);
+      log.expect_equal("frozen stages after the second trigger", result[15:8], 8'hFF);
       foreach (stage_list[i]) begin
         flag_depth = counts[c] + offsets[i];
         if (flag_depth < BUFFER_DEPTH) begin
           read_register(snapshot_address(stage_list[i], flag_depth, 3), result);
-          expect_equal("trigger flag at count + offset", result[30], 1);
+          log.expect_equal("trigger flag at count + offset", result[30], 1);
         end
         if (flag_depth + 4 < BUFFER_DEPTH) begin
           for (int w = 0; w < 4; w++) begin
             read_register(snapshot_address(stage_list[i], flag_depth + 4, w), result);
             entry[32 * w +: 32] = result;
           end
-          expect_equal("triggering packet at count + offset + 4", entry[123:0], model.entry_of(packet, stage_list[i]) & {124{1'b1}});
+          log.expect_equal("triggering packet at count + offset + 4", entry[123:0], model.entry_of(packet, stage_list[i]) & {124{1'b1}});
         end
       end
       disarm();
@@ -1044,7 +632,7 @@ module trg_tb;
   // at E - T = 1, 0 and -1 until E has fallen on T and on T + 1. With a count and offset of 0, a second
   // trigger T2 leaves T2 - 1 - E entries, which gives E.
   task automatic rearm_on_trigger();
-    request arming;
+    ring_request arming;
     longint trigger_tap;
     longint second_tap;
     longint arm_edge;
@@ -1069,33 +657,33 @@ module trg_tb;
       if (i == 0) lead = 4;
       else if (i == 1) lead = latency + 3;
       else lead = latency - 5 + (i % 3) - 1;
-      trigger_tap = core_edge + lead;
+      trigger_tap = log.core_edge + lead;
       inject(trigger_tap, trigger_packet());
       wait_request(arming);
       read_register(ADDR_STATUS, result);
-      expect_equal("triggered after a re-arm", result[1], 0);
-      expect_equal("frozen stages after a re-arm", result[15:8], 0);
-      expect_equal("capturing stages after a re-arm", result[23:16], 8'hFF);
+      log.expect_equal("triggered after a re-arm", result[1], 0);
+      log.expect_equal("frozen stages after a re-arm", result[15:8], 0);
+      log.expect_equal("capturing stages after a re-arm", result[23:16], 8'hFF);
 
       core_cycles(40);
-      second_tap = core_edge + 2;
+      second_tap = log.core_edge + 2;
       inject(second_tap, trigger_packet());
       expect_trigger_from(second_tap, 0);
       wait_trigger(40);
       core_cycles(3);
       read_register(stage_config_address(3) + 1, result);
       arm_edge = second_tap + 5 - 1 - result[8:0];
-      expect_equal("trig_out from a trigger raised before the re-arm", fired_on(trigger_tap + 5), arm_edge >= trigger_tap + 5);
+      log.expect_equal("trig_out from a trigger raised before the re-arm", fired_on(trigger_tap + 5), arm_edge >= trigger_tap + 5);
       read_register(snapshot_address(3, result[8:0] - 1, 3), result);
-      expect_equal("start flag at depth entries - 1", result[31], 1);
+      log.expect_equal("start flag at depth entries - 1", result[31], 1);
       if (arm_edge - trigger_tap - 5 == 0) hits[0]++;
       if (arm_edge - trigger_tap - 5 == 1) hits[1]++;
       if (i == 0) latency = int'(arm_edge - trigger_tap) + lead;
       disarm();
     end
     $display("re-arm on the trigger edge %0d times, on the edge after it %0d times", hits[0], hits[1]);
-    if (hits[0] == 0) fail("no re-arm fell on the trigger edge");
-    if (hits[1] == 0) fail("no re-arm fell on the edge after the trigger");
+    if (hits[0] == 0) log.fail("no re-arm fell on the trigger edge");
+    if (hits[1] == 0) log.fail("no re-arm fell on the edge after the trigger");
     allow_free_triggers = 1'b0;
   endtask
 
@@ -1130,7 +718,7 @@ module trg_tb;
       tap_mode = TAPS_RANDOM;
       arm();
       core_cycles(300);
-      packet_tap = core_edge + 2;
+      packet_tap = log.core_edge + 2;
       for (int i = 0; i < 3; i++) begin
         packet[i] = random_tap();
         packet[i].valid[stage_list[i]] = 1'b1;
@@ -1143,7 +731,7 @@ module trg_tb;
       core_cycles(counts[c] + 80);
       tap_mode = TAPS_IDLE;
       read_register(ADDR_STATUS, result);
-      expect_equal("frozen stages", result[15:8], 8'hFF);
+      log.expect_equal("frozen stages", result[15:8], 8'hFF);
       state = only_state();
       for (int s = 0; s < STAGES; s++) begin
         read_register(stage_config_address(s) + 1, result);
@@ -1159,13 +747,13 @@ module trg_tb;
         if (flag_depth < BUFFER_DEPTH) begin
           check_entry(s, flag_depth);
           entry = model.snapshot_entry(state, s, flag_depth, known);
-          expect_equal("trigger flag at count + offset", entry[126], 1);
+          log.expect_equal("trigger flag at count + offset", entry[126], 1);
         end
         if (counts[c] + 35 < BUFFER_DEPTH) begin
           check_entry(s, counts[c] + 34);
           check_entry(s, counts[c] + 35);
           entry = model.snapshot_entry(state, s, counts[c] + 35, known);
-          expect_equal("triggering packet at count + 35", entry[123:0], model.entry_of(packet[i], s) & {124{1'b1}});
+          log.expect_equal("triggering packet at count + 35", entry[123:0], model.entry_of(packet[i], s) & {124{1'b1}});
         end
         check_entry(s, 255);
       end
@@ -1180,7 +768,7 @@ module trg_tb;
     logic [31:0] result;
 
     read_register(ADDR_STATUS, result);
-    expect_equal("frozen stages before the re-arm", result[15:8], 8'hFF);
+    log.expect_equal("frozen stages before the re-arm", result[15:8], 8'hFF);
     for (int s = 0; s < STAGES; s++) set_stage(s, 3 * s, 0, 7 - s, s, (s + 4) % 8);
     write_register(ADDR_POST_TRIGGER, 0);
     set_level(0, 0, 0, 1);
@@ -1192,16 +780,16 @@ module trg_tb;
     core_cycles(4);
     tap_mode = TAPS_IDLE;
     read_register(ADDR_STATUS, result);
-    expect_equal("frozen stages after the earliest trigger", result[15:8], 8'hFF);
+    log.expect_equal("frozen stages after the earliest trigger", result[15:8], 8'hFF);
 
     // the trigger is raised on E + 37, so the stages write on E + 3 to E + 38
     for (int s = 0; s < STAGES; s++) begin
       read_register(stage_config_address(s) + 1, result);
-      expect_equal("entries after the earliest trigger", result[8:0], 36);
+      log.expect_equal("entries after the earliest trigger", result[8:0], 36);
       read_register(snapshot_address(s, 35, 3), result);
-      expect_equal("start flag at depth entries - 1", result[31], 1);
+      log.expect_equal("start flag at depth entries - 1", result[31], 1);
       read_register(snapshot_address(s, 0, 3), result);
-      expect_equal("trigger flag at depth 0", result[30], 1);
+      log.expect_equal("trigger flag at depth 0", result[30], 1);
     end
 
     // a core reset empties every stage
@@ -1209,10 +797,10 @@ module trg_tb;
     ring_cycles(12);
     for (int s = 0; s < STAGES; s++) begin
       read_register(stage_config_address(s) + 1, result);
-      expect_equal("STAGE_STATUS after a core reset", result, 0);
+      log.expect_equal("STAGE_STATUS after a core reset", result, 0);
     end
     read_register(ADDR_STATUS, result);
-    expect_equal("frozen stages after a core reset", result[15:8], 0);
+    log.expect_equal("frozen stages after a core reset", result[15:8], 0);
     allow_free_triggers = 1'b0;
   endtask
 
@@ -1237,8 +825,8 @@ module trg_tb;
     logic [31:0] value;
     logic [15:0] address;
     logic [3:0] status;
-    request first;
-    request second;
+    ring_request first;
+    ring_request second;
     int c;
     logic [15:0] unmapped [$];
 
@@ -1287,11 +875,11 @@ module trg_tb;
     foreach (unmapped[i]) begin
       if (i < 3) begin
         access(4'h0 + 3 * i, ADDR_SEQUENCE, 0, status, result);
-        expect_equal("bad opcode status", status, STATUS_BAD_REQUEST);
+        log.expect_equal("bad opcode status", status, STATUS_BAD_REQUEST);
       end
     end
     access(4'h7, ADDR_CONTROL, 1, status, result);
-    expect_equal("bad opcode status", status, STATUS_BAD_REQUEST);
+    log.expect_equal("bad opcode status", status, STATUS_BAD_REQUEST);
 
     // armed: configuration writes refused, snapshot reads capturing
     write_register(ADDR_SEQUENCE, 0);
@@ -1317,13 +905,13 @@ module trg_tb;
     second = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
     wait_request(first);
     wait_request(second);
-    expect_equal("second request status", second.status, STATUS_BUSY);
+    log.expect_equal("second request status", second.status, STATUS_BUSY);
     first = make_request(OPCODE_WRITE, ADDR_POST_TRIGGER, 9);
     send_idle(1);
     second = make_request(4'h5, ADDR_SEQUENCE, 0);
     wait_request(first);
     wait_request(second);
-    expect_equal("busy errors_before bad opcode", second.status, STATUS_BUSY);
+    log.expect_equal("busy errors_before bad opcode", second.status, STATUS_BUSY);
     disarm();
 
     // a frozen stage reads while the unit is still armed
@@ -1350,16 +938,14 @@ module trg_tb;
     join
     ring_cycles(14);
     read_register(ADDR_SEQUENCE, result);
-    expect_equal("SEQUENCE after a core reset", result, 0);
+    log.expect_equal("SEQUENCE after a core reset", result, 0);
   endtask
 
-  function automatic ring_word_t foreign_word(logic start, logic [31:0] data);
-    ring_word_t word;
-    word.valid = 1'b1;
-    word.start = start;
-    word.data = data;
-    word.owner = null;
-    return word;
+  function automatic ring_entry_t foreign_word(logic start, logic [31:0] data);
+    ring_entry_t entry;
+    entry.word = '{1'b1, start, data};
+    entry.owner = null;
+    return entry;
   endfunction
 
   // frames for other nodes: responses, and requests with a hop count left
@@ -1379,8 +965,8 @@ module trg_tb;
   endtask
 
   task automatic run_ring_gaps();
-    request held;
-    request probe;
+    ring_request held;
+    ring_request probe;
     int gaps [4];
     logic [31:0] result;
 
@@ -1402,8 +988,8 @@ module trg_tb;
       end
       wait_request(held);
       wait_request(probe);
-      expect_equal("probe status", probe.status, STATUS_BUSY);
-      if (held.status != STATUS_OK) fail("held request not answered OK");
+      log.expect_equal("probe status", probe.status, STATUS_BUSY);
+      if (held.status != STATUS_OK) log.fail("held request not answered OK");
       while (send_queue.size() > 0) ring_cycles(1);
     end
 
@@ -1421,8 +1007,8 @@ module trg_tb;
     wait_request(held);
     wait_request(probe);
     read_register(ADDR_SEQUENCE, result);
-    expect_equal("SEQUENCE", result, 2);
-    if (frames_passed < 60) fail("too few passing frames checked");
+    log.expect_equal("SEQUENCE", result, 2);
+    if (node.frames_passed < 60) log.fail("too few passing frames checked");
 
     ring_hop_counts();
     same_address_responses();
@@ -1436,10 +1022,10 @@ module trg_tb;
 
   // an idle cycle whose data bits are not zero, so that a node taking a lone header would pick them up
   task automatic send_idle_carrying(logic [31:0] data);
-    ring_word_t word;
-    word = idle_word();
-    word.data = data;
-    send_queue.push_back(word);
+    ring_entry_t entry;
+    entry = idle_word();
+    entry.word.data = data;
+    send_queue.push_back(entry);
   endtask
 
   task automatic drain_ring();
@@ -1449,9 +1035,9 @@ module trg_tb;
 
   // hop counts of passing frames
   task automatic ring_hop_counts();
-    foreach (passing_response_hops[h]) begin
-      passing_response_hops[h] = 0;
-      passing_request_hops[h] = 0;
+    foreach (node.passing_response_hops[h]) begin
+      node.passing_response_hops[h] = 0;
+      node.passing_request_hops[h] = 0;
     end
     for (int hop = 0; hop < 16; hop++) begin
       send_word(1'b1, {(hop % 2) ? 4'h9 : 4'hA, 4'(hop % 6), 4'(hop), 4'd0, 16'(random_word())});
@@ -1464,14 +1050,14 @@ module trg_tb;
     end
     drain_ring();
     for (int hop = 0; hop < 16; hop++) begin
-      if (passing_response_hops[hop] == 0) fail($sformatf("no response with hop count %0d passed", hop));
-      if (hop > 0 && passing_request_hops[hop] == 0) fail($sformatf("no request with hop count %0d passed", hop));
+      if (node.passing_response_hops[hop] == 0) log.fail($sformatf("no response with hop count %0d passed", hop));
+      if (hop > 0 && node.passing_request_hops[hop] == 0) log.fail($sformatf("no request with hop count %0d passed", hop));
     end
   endtask
 
   // own and passing responses on one address
   task automatic same_address_responses();
-    request held;
+    ring_request held;
     logic [15:0] address;
     logic [31:0] own_header;
     logic [31:0] foreign_header;
@@ -1489,26 +1075,26 @@ module trg_tb;
     wait_request(held);
     drain_ring();
     record_headers = 1'b0;
-    expect_equal("status of the own snapshot read", held.status, STATUS_OK);
+    log.expect_equal("status of the own snapshot read", held.status, STATUS_OK);
     own = 0;
     foreign = 0;
     foreach (recorded_headers[i]) begin
       if (recorded_headers[i] == own_header) own++;
       if (recorded_headers[i] == foreign_header) foreign++;
     end
-    expect_equal("own responses with hop count 0", own, 1);
-    expect_equal("passing responses with hop count 1", foreign, 1);
+    log.expect_equal("own responses with hop count 0", own, 1);
+    log.expect_equal("passing responses with hop count 1", foreign, 1);
   endtask
 
   // words that form no frame
   task automatic lone_words();
-    request probe;
-    request held;
+    ring_request probe;
+    ring_request held;
     logic [31:0] result;
     int dropped;
 
     write_register(ADDR_SEQUENCE, 1);
-    dropped = dropped_words;
+    dropped = node.dropped_words;
 
     // requests for this unit, the last one right before a whole frame
     send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd0, 4'd0, ADDR_CONTROL});
@@ -1519,8 +1105,8 @@ module trg_tb;
     send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd0, 4'd0, ADDR_SEQUENCE});
     probe = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
     wait_request(probe);
-    expect_equal("status of a frame behind a lone header", probe.status, STATUS_OK);
-    expect_equal("SEQUENCE read behind a lone header", probe.result, 1);
+    log.expect_equal("status of a frame behind a lone header", probe.status, STATUS_OK);
+    log.expect_equal("SEQUENCE read behind a lone header", probe.result, 1);
 
     // data words alone and behind a frame
     send_idle(1);
@@ -1541,14 +1127,14 @@ module trg_tb;
     send_word(1'b1, {OPCODE_WRITE, 4'd0, 4'd1, 4'd0, ADDR_SEQUENCE});
     probe = make_request(OPCODE_WRITE, ADDR_SEQUENCE, 2);
     wait_request(probe);
-    expect_equal("status of a write behind a lone header", probe.status, STATUS_OK);
+    log.expect_equal("status of a write behind a lone header", probe.status, STATUS_OK);
     drain_ring();
-    expect_equal("dropped words", dropped_words - dropped, 10);
+    log.expect_equal("dropped words", node.dropped_words - dropped, 10);
 
     read_register(ADDR_CONTROL, result);
-    expect_equal("CONTROL after a lone write header", result, 0);
+    log.expect_equal("CONTROL after a lone write header", result, 0);
     read_register(ADDR_SEQUENCE, result);
-    expect_equal("SEQUENCE after lone write headers", result, 2);
+    log.expect_equal("SEQUENCE after lone write headers", result, 2);
 
     // dropped words between single idle cycles leave no gap for a held response
     held = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
@@ -1559,28 +1145,28 @@ module trg_tb;
     end
     send_foreign_frame();
     wait_request(held);
-    expect_equal("status of a response held past dropped words", held.status, STATUS_OK);
+    log.expect_equal("status of a response held past dropped words", held.status, STATUS_OK);
     drain_ring();
   endtask
 
   // own answers of every kind
   task automatic own_answers();
-    request held;
-    request probe;
+    ring_request held;
+    ring_request probe;
     logic [31:0] result;
     int held_before;
     int immediate_before [16];
 
-    held_before = own_held_responses;
-    immediate_before = own_immediate_status;
+    held_before = node.held_responses;
+    immediate_before = node.immediate_status;
     held = make_request(OPCODE_READ, ADDR_SEQUENCE, 0);
     probe = make_request(OPCODE_READ, ADDR_POST_TRIGGER, 0);
     wait_request(held);
     wait_request(probe);
-    expect_equal("status behind a held request", probe.status, STATUS_BUSY);
+    log.expect_equal("status behind a held request", probe.status, STATUS_BUSY);
     probe = make_request(4'h3, ADDR_SEQUENCE, 0);
     wait_request(probe);
-    expect_equal("status of an unknown opcode", probe.status, STATUS_BAD_REQUEST);
+    log.expect_equal("status of an unknown opcode", probe.status, STATUS_BAD_REQUEST);
     fork
       reset_core(40);
       begin
@@ -1590,16 +1176,16 @@ module trg_tb;
     join
     ring_cycles(12);
     read_register(ADDR_SEQUENCE, result);
-    if (own_held_responses == held_before) fail("no held response checked");
-    if (own_immediate_status[STATUS_BUSY] == immediate_before[STATUS_BUSY]) fail("no BUSY answer checked");
-    if (own_immediate_status[STATUS_BAD_REQUEST] == immediate_before[STATUS_BAD_REQUEST]) fail("no BAD_REQUEST answer checked");
-    if (own_immediate_status[STATUS_NOT_READY] == immediate_before[STATUS_NOT_READY]) fail("no NOT_READY answer checked");
+    if (node.held_responses == held_before) log.fail("no held response checked");
+    if (node.immediate_status[STATUS_BUSY] == immediate_before[STATUS_BUSY]) log.fail("no BUSY answer checked");
+    if (node.immediate_status[STATUS_BAD_REQUEST] == immediate_before[STATUS_BAD_REQUEST]) log.fail("no BAD_REQUEST answer checked");
+    if (node.immediate_status[STATUS_NOT_READY] == immediate_before[STATUS_NOT_READY]) log.fail("no NOT_READY answer checked");
   endtask
 
   // core reset soon after a completed request, with an odd and an even count of completed requests. A
   // pulse of one cycle may be missed, but only as a whole.
   task automatic reset_after_request();
-    request last;
+    ring_request last;
     logic [31:0] result;
     logic [15:0] address;
     logic [31:0] value;
@@ -1620,26 +1206,26 @@ module trg_tb;
           foreach (phases[p]) begin
             seen = triggers_seen;
             write_register(other_address, other_value);
-            if ((completed_requests + 1) % 2 != parity) read_register(ADDR_STATUS, result);
+            if ((node.completed_requests + 1) % 2 != parity) read_register(ADDR_STATUS, result);
             last = make_request(OPCODE_WRITE, address, value);
             while (!last.done) core_cycles(1);
-            expect_equal("status of the write before the reset", last.status, STATUS_OK);
+            log.expect_equal("status of the write before the reset", last.status, STATUS_OK);
             core_cycles(phases[p]);
             reset_core(length);
             ring_cycles(12);
 
             read_register(other_address, result);
             taken = (result == 0);
-            if (!taken) expect_equal("register kept through a missed reset", result, other_value);
-            if (length > 1 && !taken) fail("a core reset of two cycles was missed");
+            if (!taken) log.expect_equal("register kept through a missed reset", result, other_value);
+            if (length > 1 && !taken) log.fail("a core reset of two cycles was missed");
             read_register(ADDR_STATUS, result);
-            expect_equal("armed after a core reset", result[0], control && !taken);
+            log.expect_equal("armed after a core reset", result[0], control && !taken);
             read_register(address, result);
-            expect_equal("register written before a core reset", result, taken ? 0 : value);
+            log.expect_equal("register written before a core reset", result, taken ? 0 : value);
             write_register(ADDR_SEQUENCE, 1, (control && !taken) ? STATUS_ARMED : STATUS_OK);
             if (control && !taken) disarm();
             core_cycles(40);
-            if (triggers_seen != seen) fail("trigger after a core reset");
+            if (triggers_seen != seen) log.fail("trigger after a core reset");
           end
         end
       end
@@ -1647,7 +1233,7 @@ module trg_tb;
   endtask
 
   task automatic run_core_reset();
-    request inflight;
+    ring_request inflight;
     logic [31:0] result;
     int lengths [3];
     reset_after_request();
@@ -1663,15 +1249,15 @@ module trg_tb;
         core_cycles(2);
         ring_cycles(12);
         read_register(ADDR_POST_TRIGGER, result);
-        expect_equal("POST_TRIGGER after a core reset", result, 0);
+        log.expect_equal("POST_TRIGGER after a core reset", result, 0);
       end
     end
   endtask
 
   task automatic run_resets();
     logic [31:0] result;
-    request inflight;
-    request first;
+    ring_request inflight;
+    ring_request first;
 
     set_stage(0, 2, 0);
     set_level(0, vector_bit(0, 0), vector_bit(0, 0), 0);
@@ -1687,14 +1273,14 @@ module trg_tb;
     ring_cycles(15);
     reset_ring(2);
     send_queue.delete();
-    first = new(OPCODE_READ, ADDR_POST_TRIGGER, 0, 0);
+    first = new_request(OPCODE_READ, ADDR_POST_TRIGGER, 0);
     first_after_reset = first;
     wait_request(inflight, 30);
     wait_request(first);
-    expect_equal("first request after a ring reset", first.status, STATUS_OK);
+    log.expect_equal("first request after a ring reset", first.status, STATUS_OK);
     read_register(ADDR_STATUS, result);
-    expect_equal("armed after a ring reset", result[0], 1);
-    expect_equal("capturing stages after a ring reset", result[23:16], 8'hFF);
+    log.expect_equal("armed after a ring reset", result[0], 1);
+    log.expect_equal("capturing stages after a ring reset", result[23:16], 8'hFF);
 
     // core reset alone, with frames passing and taps coming
     for (int f = 0; f < 4; f++) send_foreign_frame();
@@ -1718,9 +1304,9 @@ module trg_tb;
     check_no_trigger(60);
     ring_cycles(12);
     read_register(ADDR_STATUS, result);
-    expect_equal("STATUS after a core reset", result[23:0], 0);
+    log.expect_equal("STATUS after a core reset", result[23:0], 0);
     read_register(stage_config_address(0), result);
-    expect_equal("STAGE_CONFIG after a core reset", result, 0);
+    log.expect_equal("STAGE_CONFIG after a core reset", result, 0);
     read_register(stage_config_address(0) + 1, result);
     tap_mode = TAPS_RANDOM;
     arm();
@@ -1741,12 +1327,12 @@ module trg_tb;
       wait_request(inflight, 30);
       ring_cycles(12);
       read_register(ADDR_POST_TRIGGER, result);
-      expect_equal("POST_TRIGGER after a ring reset", result, 8'h3C);
+      log.expect_equal("POST_TRIGGER after a ring reset", result, 8'h3C);
     end
 
     // a request taken while the ring side still clears its handshake, and a core reset before it is issued
     for (int lag = 0; lag < 4; lag++) begin
-      first = new(OPCODE_READ, ADDR_STATUS, 0, 0);
+      first = new_request(OPCODE_READ, ADDR_STATUS, 0);
       first_after_reset = first;
       fork
         reset_ring(2);
@@ -1757,7 +1343,7 @@ module trg_tb;
         end
       join
       wait_request(first, 60);
-      if (first.status == NO_ANSWER) fail("a request held across a core reset was not answered");
+      if (first.status == NO_ANSWER) log.fail("a request held across a core reset was not answered");
       ring_cycles(12);
       read_register(ADDR_STATUS, result);
     end
@@ -1830,7 +1416,7 @@ module trg_tb;
       matching = build_compare_stream(round, last);
       write_register(level_address(last, 4), matching);
       arm();
-      sweep_base = core_edge + 40;
+      sweep_base = log.core_edge + 40;
       foreach (sweep_stream[i]) inject(sweep_base + i, sweep_stream[i]);
       expect_trigger_from(sweep_base + sweep_stream.size() - 1 - sweep_delay[0], sweep_delay[0]);
       wait_trigger(sweep_stream.size() + 80);
@@ -1986,7 +1572,7 @@ module trg_tb;
 
   // matching taps on count consecutive edges from a few edges ahead; returns the last of them
   function automatic longint send_matches(longint count);
-    match_first = core_edge + 4;
+    match_first = log.core_edge + 4;
     match_last = match_first + count - 1;
     return match_last;
   endfunction
@@ -2014,31 +1600,31 @@ module trg_tb;
 
     // one match short
     last_tap = send_matches(20'hFFFFF);
-    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    core_cycles(int'(last_tap - log.core_edge) + line_delay + 10);
     read_register(ADDR_OCCURRENCE, result);
-    expect_equal("OCCURRENCE after 2^20 - 1 matches", result, 20'hFFFFF);
+    log.expect_equal("OCCURRENCE after 2^20 - 1 matches", result, 20'hFFFFF);
     read_register(ADDR_STATUS, result);
-    expect_equal("level after 2^20 - 1 matches", result[3:2], 0);
-    expect_equal("triggered after 2^20 - 1 matches", result[1], 0);
+    log.expect_equal("level after 2^20 - 1 matches", result[3:2], 0);
+    log.expect_equal("triggered after 2^20 - 1 matches", result[1], 0);
 
     // the 2^20-th match
     last_tap = send_matches(1);
-    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    core_cycles(int'(last_tap - log.core_edge) + line_delay + 10);
     read_register(ADDR_STATUS, result);
-    expect_equal("level after 2^20 matches", result[3:2], 1);
+    log.expect_equal("level after 2^20 matches", result[3:2], 1);
     read_register(ADDR_OCCURRENCE, result);
-    expect_equal("OCCURRENCE of level 1 before its first match", result, 0);
+    log.expect_equal("OCCURRENCE of level 1 before its first match", result, 0);
 
     // level 1 counts afresh and triggers on its third match
     last_tap = send_matches(2);
-    core_cycles(int'(last_tap - core_edge) + line_delay + 10);
+    core_cycles(int'(last_tap - log.core_edge) + line_delay + 10);
     read_register(ADDR_OCCURRENCE, result);
-    expect_equal("OCCURRENCE after two matches of level 1", result, 2);
+    log.expect_equal("OCCURRENCE after two matches of level 1", result, 2);
     last_tap = send_matches(1);
     expect_trigger_from(last_tap, line_delay);
-    wait_trigger(int'(last_tap - core_edge) + line_delay + 10);
+    wait_trigger(int'(last_tap - log.core_edge) + line_delay + 10);
     read_register(ADDR_STATUS, result);
-    expect_equal("triggered after the third match of level 1", result[1], 1);
+    log.expect_equal("triggered after the third match of level 1", result[1], 1);
     disarm();
   endtask
 
@@ -2076,7 +1662,7 @@ module trg_tb;
       read_register(snapshot_address(1, 0, 3), result);
     end
     $display("disarm on the trigger edge: %0d times", coincident);
-    if (coincident == 0) fail("no disarm fell on a trigger edge");
+    if (coincident == 0) log.fail("no disarm fell on a trigger edge");
   endtask
 
   task automatic run_random();
@@ -2113,19 +1699,14 @@ module trg_tb;
   endtask
 
   initial begin
-    model = new();
-    errors = 0;
-    core_edge = 0;
-    ring_cycle = 0;
+    log = new("workload");
+    fork
+      log.watchdog();
+    join_none
+    node = new("", log);
+    model = node.model;
     checking = 1'b0;
     triggers_seen = 0;
-    comparators_known = 1'b0;
-    core_reset_low_time = -1;
-    core_reset_high_time = -2;
-    ring_reset_low_cycle = 0;
-    ring_reset_high_cycle = -1;
-    second_word = SEND_NONE;
-    held_request = null;
     tap_mode = TAPS_IDLE;
     tap_driven = '0;
     quiet_tap = '0;
@@ -2139,29 +1720,19 @@ module trg_tb;
     ring_rst_wanted = 1'b0;
     allow_free_triggers = 1'b0;
     first_after_reset = null;
-    frames_passed = 0;
-    completed_requests = 0;
-    dropped_words = 0;
-    own_held_responses = 0;
+    last_sent = idle_word();
     record_headers = 1'b0;
-    foreach (passing_response_hops[h]) begin
-      passing_response_hops[h] = 0;
-      passing_request_hops[h] = 0;
-      own_immediate_status[h] = 0;
-    end
     ring_in_valid = 1'b0;
     ring_in_start = 1'b0;
     ring_in_data = '0;
     {tap_window, tap_hit_addr, tap_action, tap_hit, tap_valid} = '0;
     scan_en = 1'b0;
     scan_in = '0;
-    for (int i = 0; i < RING_HISTORY; i++) ring_history[i] = idle_word();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
     start_up();
-    case (test_name)
+    case (log.test_name)
       "workload": run_workload();
       "rearm": run_rearm();
       "freeze": run_freeze();
@@ -2174,24 +1745,16 @@ module trg_tb;
       "disarm_trigger": run_disarm_trigger();
       "random": run_random();
       "prescale_wrap": run_prescale_wrap();
-      default: fail("unknown test");
+      default: log.fail("unknown test");
     endcase
     ring_cycles(40);
-    if (expected_trigger.size() != 0) fail("a triggering packet did not trigger");
+    if (expected_trigger.size() != 0) log.fail("a triggering packet did not trigger");
 
     // latency in core cycles beyond the line delay, worst over the run's triggers
     if (worst_latency > 0) $display("FIGURE trigger_latency_cycles %0d", worst_latency);
-    $display("run %s: %0d errors", test_name, errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  end
-
-  // watchdog
-  initial begin
-    #2ms;
-    $display("BENCH FAIL %s: watchdog", test_name);
-    $finish;
+    $display("frames passed %0d, held responses %0d, NOT_READY answers %0d, words dropped %0d", node.frames_passed,
+             node.held_responses, node.immediate_status[STATUS_NOT_READY], node.dropped_words);
+    log.finish();
   end
 
 endmodule

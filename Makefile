@@ -269,12 +269,13 @@ eco-signoff: eco
 	exit $$status
 
 # release
-# sign-off of both levels with the command's release bars, its figures written to runs/signoff.csv, then the
-# hand-off views of both levels with their checks and the checks' failing-input tests
+# sign-off of both levels with the command's release bars, then the hand-off views of both levels with their checks
+# and the checks' failing-input tests. A release run holds its figures to runs/signoff.csv and cannot write it, so
+# the record is written by a run of its own, make signoff SIGNOFF_ARGS="-j 8 --record"
 .PHONY: release
 release:
 	@status=0; \
-	$(SIGNOFF_MAKE) -k --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release --record" || status=1; \
+	$(SIGNOFF_MAKE) -k --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" || status=1; \
 	$(SIGNOFF_MAKE) --no-print-directory views eco-views test-check-sdc-views test-compare-views || status=1; \
 	$(ECO_MAKE) test-check-sdc-views || status=1; \
 	exit $$status

@@ -108,6 +108,11 @@ count field has 4 bits, so one ring can hold up to 16 units.
      - 3
      - 0
 
+The ring bench of four units (``make sim-ring``) joins four units in this
+way, with one register on every link, and checks the hop counts in the table,
+a unit in core reset answering ahead of another unit's held response, and
+ring resets of each unit cutting the frames that it forwards.
+
 Each unit passes every word on in exactly two ring cycles and each link
 register adds one, so any frame goes round a ring of four units in 13 ring
 cycles (52 ns) besides the master's own latency. A request answered at once
@@ -147,8 +152,11 @@ Both clocks and both resets enter at the centre of the north edge. Each clock
 has its own tree inside the unit. The chip balances its own registers on the
 unit's taps, ``trig_out`` and ring links against the mean insertion delay
 below, because the port budgets count from that mean. The figures come from
-the routed layout with extracted parasitics, one corner a session, over the
-registers clocked on the rising edge. Port registers are those that a port
+``make clock-report`` in the release run of commit b2699e1, on the routed
+layout with extracted parasitics, one corner a session, over the registers
+clocked on the rising edge. The ECO's tree gives the same insertion within
+0.4 ps, with its port registers within 20.9, 12.3 and 8.3 ps of the mean at
+SS, TT and FF. Port registers are those that a port
 reaches or is driven from.
 
 .. list-table::
@@ -285,8 +293,8 @@ The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
 from its bumps to the landings. With the four feed rows the unit's own drop is
 0.99% on ``VDD`` and 0.59% on ``VSS`` at the typical corner, for the sustained
-workload's power of 58.9 mW (run of the frozen design, see runs/signoff.csv).
-Of that power, 40 mW is the estimate of 5 mW for each SRAM. The chip should
+workload's power of 58.9 mW (release run of commit b2699e1). Of that power,
+41.1 mW is the SRAMs', from the estimate of 5 mW for each. The chip should
 budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for which the grid was
 sized.
 
@@ -318,7 +326,8 @@ and the merged GDS as they stand, so make rebuilds them first only when their
 sources have changed. Each target takes about four minutes, most of it in the
 check of the constraint views. ``make release`` runs both after the sign-off
 of both levels. The views of release 1.0 and the figures below come from its
-run (README, section Release 1.0).
+release run, of commit b2699e1 (README, section Release 1.0, and
+runs/release_1_0.rst).
 
 .. list-table::
    :header-rows: 1

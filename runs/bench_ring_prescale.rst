@@ -79,6 +79,12 @@ which sign-off also runs on the netlists.
 Run times
 ---------
 
+The runs were made at commit 1e21b5a. At ff6ef1f both benches took their
+node checker from one shared package. Every run then printed the same counts,
+the broken copies of the hop count and the lone header failed with the same
+messages, sign-off's bench check passed 15 of 15, and CI on a clean checkout of
+7cce01e ran both benches in the simulator (``make sim-ci``), all passing.
+
 Times are wall clock from one ``make sim`` on the shared machine, seed 1. The
 simulator compiles and runs in one command, and its times include the
 compile. Verilator builds the ring bench in about 25 s and ``tb/trg_tb.sv`` in

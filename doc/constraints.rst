@@ -52,7 +52,9 @@ nearest the mean as ``-reference_pin``. Every input is driven by
 ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF. The Liberty timing views
 are written with the Tcl variable ``::timing_view`` set to 1, which leaves the
 two clock ports without a driving cell, so that no arc of a view includes the
-driver's delay.
+driver's delay. The hand-off SDC views resolve the reference pin's arrival
+into figures, one file a mode and corner, so that they read without the
+sign-off helper (Integration, section Constraint views).
 
 .. list-table::
    :header-rows: 1

@@ -124,9 +124,20 @@ out of ``make release``. The release run's ``record`` check held every
 figure of both levels to runs/signoff.csv as written by the runs of 0c96f14
 and bb49ea3, and passed.
 
-The DRC deck ran on 55 of the die's 273 windows on each level. Two more runs
-of the deck alone on the frozen layout, with ``--seed 2`` and ``--seed 3``,
-passed on other draws of 55 windows. The deck does not judge 35,964 markers
+The record was then written by ``make signoff SIGNOFF_ARGS="-j 8 --record"``
+on another clean checkout of b2699e1, in 75 minutes. It ended in SIGNOFF PASS
+on both levels, with every project script passing, and wrote
+runs/signoff.csv for both with exactly the figures already committed, so the
+file did not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS trg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS trg_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The DRC deck ran on 55 of the die's 273 windows on each level. Runs of the
+deck alone on other draws of 55 windows passed, with ``--seed 2`` and
+``--seed 3`` on the frozen layout and ``--seed 2`` on the ECO's. The deck does not judge 35,964 markers
 (frozen) and 38,511 (ECO) in the 11 or 12 rules that stock blocks break too.
 ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
 pins and extracted no device, and the kit has no antenna rules.

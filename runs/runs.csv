@@ -16,3 +16,4 @@ signoff_review,0c96f14,sign-off (whole run),0,0,8.2,0,0,7319,47084
 eco_first,bb49ea3,ECO sign-off (whole run),0,0,7.4,0,0,7539,48946
 release_1_0,b2699e1,release (both levels),0,0,8.2,0,0,7319,47084
 release_1_0_eco,b2699e1,ECO release,0,0,7.4,0,0,7539,48946
+record_1_0,b2699e1,sign-off with record (both levels),0,0,8.2,0,0,7319,47084

@@ -23,7 +23,10 @@ module trg_ring_bridge (
   input  logic [31:0] access_rdata
 );
 
-  localparam int STRETCH_CYCLES = 16;
+  // after a one-cycle reset the indication lasts STRETCH_CYCLES core cycles, 15.0 ns at the fastest core
+  // clock of 0.714 ns, which covers a ring cycle, the two synchronizer stages and the crossing bound (about
+  // 12.7 ns); at 0.909 ns it lasts 19.1 ns and stays under the 10 ring-cycle bound of the interface
+  localparam int STRETCH_CYCLES = 21;
 
   logic       request_sync;
   logic       ring_clear_sync;

@@ -46,15 +46,21 @@ set ring_scan_out [get_ports {scan_out[15]}]
 
 # resets
 # the reset pins are asynchronous and each feeds only its own two-flop
-# synchronizer, so they carry no input delay and are bounded to one core period
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# synchronizer, so they carry no input delay and are bounded to one core
+# period of the level (CORE_PERIOD, in ps, which the functional mode's clock
+# takes too)
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: the level gives the core period in ps"
+}
+set core_period $::env(CORE_PERIOD)
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
 # crossings
 # every register path between the two asynchronous clocks ends at a
 # synchronizer or a handshake register, so it is bounded to one core period
 # without clock latency and has no hold check (from registers rather than
 # clocks, so that scan_en keeps its own budget into the ring registers)
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
-set_max_delay 909 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]

@@ -1,4 +1,8 @@
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# the core period is the level's, in ps: 909 for trg and trg_eco, 714 for the speed grade trg_fast
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: the level gives the core period in ps"
+}
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 # scan_en is low in functional operation, so the scan muxes and the clock

@@ -1,4 +1,4 @@
-include = ["signoff/trg.limits.toml", "signoff/trg_common.toml"]
+include = ["signoff/trg.limits.toml", "signoff/trg_common.toml", "signoff/trg_grid.toml"]
 design = "design.json"
 
 # the eco's build folder, the frozen design's, and the derived kit's libraries
@@ -51,3 +51,14 @@ rcx = "build/kit_eco/platforms/asap7/rcx_patterns.rules"
 [frozen]
 start = "$frozen/5_3_fill.def"
 keep = ["pins", "pin_order", "outline"]
+
+# the core period of the level, which the constraints take
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_func.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_shift.sdc"]
+vars = { CORE_PERIOD = "909" }

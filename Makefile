@@ -5,6 +5,11 @@ STAMPS := $(BUILD)/stamps
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD_DIR := $(BUILD)
 
+# the level's core period in ps, which the constraints take, and its own flow settings where it has them
+export CORE_PERIOD ?= 909
+export FLOW_LEVEL_SETTINGS ?=
+export SYNTH_VTS ?= RVT LVT
+
 RTL_FILES ?= rtl/trg_pkg.sv $(sort $(filter-out rtl/trg_pkg.sv,$(wildcard rtl/*.sv)))
 SDC_FUNC ?= constraints/trg_func.sdc
 SDC_SHIFT ?= constraints/trg_shift.sdc
@@ -14,9 +19,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 export NETLIST
 
-FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-GLOBAL_PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_place.tcl flow/scan.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(STAMPS)/level
+FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/port_registers.tcl
+GLOBAL_PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_place.tcl flow/scan.tcl flow/port_registers.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
 CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
 GLOBAL_ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_route.tcl flow/report.tcl
@@ -37,7 +42,13 @@ $(or $(3),$(STAMPS))/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl))
+# the level's variables, which the constraints and settings read, are content too
+$(STAMPS)/level: FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD=$(CORE_PERIOD) FLOW_LEVEL_SETTINGS=$(FLOW_LEVEL_SETTINGS) SYNTH_VTS=$(SYNTH_VTS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(STAMPS)/level))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,global_place,$(BUILD)/2_floorplan.odb $(SDC_FILES) $(GLOBAL_PLACE_SCRIPTS)))
 $(eval $(call content_stamp,place,$(BUILD)/3_3_global.odb $(SDC_FILES) $(PLACE_SCRIPTS)))
@@ -71,8 +82,10 @@ clock-report: $(FINAL).odb
 # the floorplan checker
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl
 
+# a level that takes another's outline has no starting utilization to hold, and its figure is reported
+FLOORPLAN_START ?= --floorplan-def $(BUILD)/2_floorplan.def
 check-floorplan: $(BUILD)/3_5_place.def
-	$(CHECK_FLOORPLAN) --def $< --floorplan-def $(BUILD)/2_floorplan.def
+	$(CHECK_FLOORPLAN) --def $< $(FLOORPLAN_START)
 
 # the check must refuse a layout whose stage 1 sram faces the wrong way
 test-check-floorplan: $(BUILD)/3_5_place.def
@@ -95,7 +108,7 @@ SIGNOFF_ARGS ?= -j 8
 SIGNOFF_SCRIPTS += check-floorplan check-vt clock-report
 SIGNOFF_MAKE = $(MAKE)
 .PHONY: signoff-frozen
-signoff: signoff-frozen eco-signoff
+signoff: signoff-frozen eco-signoff fast-signoff
 
 signoff-frozen: $(NETLIST) $(FINAL).def $(BUILD)/$(DESIGN).gds
 	@status=0; \
@@ -268,16 +281,72 @@ eco-signoff: eco
 	done; \
 	exit $$status
 
+# speed grade
+# trg_fast is the same rtl implemented anew from synthesis at the 0.714 ns core clock on the updated kit, in the
+# outline, pins and sram placement of trg; its steps run in a make of their own with the derived kit as FLOW_HOME
+FAST_BUILD ?= build/$(DESIGN)_fast
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_HOME=$(ECO_HOME) KIT_HOME=$(KIT_HOME) \
+    CORE_PERIOD=714 FLOW_LEVEL_SETTINGS=flow/settings_fast.tcl SYNTH_VTS="$(FAST_SYNTH_VTS)" FLOORPLAN_START=
+FAST_SYNTH_VTS ?= RVT LVT
+FAST_FINAL = $(FAST_BUILD)/5_3_fill
+
+.PHONY: fast-synth fast-place fast-cts fast-global-route fast fast-signoff check-fast test-check-fast
+fast-synth: kit-eco
+	$(FAST_MAKE) synth
+fast-place: kit-eco
+	$(FAST_MAKE) place
+fast-cts: kit-eco
+	$(FAST_MAKE) cts
+fast-global-route: kit-eco
+	$(FAST_MAKE) global-route
+fast: kit-eco
+	$(FAST_MAKE) gds
+
+# the grade against the layout of trg: no banned cell, the srams and the outline of trg, and the floorplan and scan
+# rules; the pins and their order are held by sign-off's frozen table
+check-fast: fast
+	$(CHECK_ECO) --def $(FAST_FINAL).def
+	FLOW_HOME=$(ECO_HOME) $(CHECK_FLOORPLAN) --def $(FAST_FINAL).def
+
+# the check must refuse the layout of trg, which holds banned cells, and a copy of the grade with one sram moved
+test-check-fast: fast
+	! $(CHECK_ECO) --def $(FROZEN_FINAL).def > $(FAST_BUILD)/frozen.check
+	grep "banned cells *FAIL" $(FAST_BUILD)/frozen.check
+	sed -e '0,/fakeram_256x128 + FIXED ( [0-9]*/s//&0/' $(FAST_FINAL).def > $(FAST_BUILD)/moved_sram.def
+	! $(CHECK_ECO) --def $(FAST_BUILD)/moved_sram.def > $(FAST_BUILD)/moved_sram.check
+	grep "macro placement *FAIL" $(FAST_BUILD)/moved_sram.check
+
+# the grade's whole sign-off run, then its own checks and the project's scripts on its layout
+fast-signoff: fast
+	@status=0; \
+	signoff run signoff/$(DESIGN)_fast.toml -D build=$(FAST_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	for target in check-fast test-check-fast; do \
+	    echo "== $$target"; $(SIGNOFF_MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	for target in check-vt clock-report gate-signoff; do \
+	    echo "== fast $$target"; $(FAST_MAKE) $$target || { echo "fast $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# the grade's views, then its abstract and pin order against those of trg, which make views writes
+FAST_VIEWS = $(FAST_BUILD)/views
+.PHONY: fast-views
+fast-views: fast
+	$(FAST_MAKE) views
+	python3 scripts/compare_views.py --frozen-lef $(FROZEN_VIEWS)/$(DESIGN).lef --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv \
+	    --eco-pins $(FAST_VIEWS)/$(DESIGN)_pins.csv --eco-lef $(FAST_VIEWS)/$(DESIGN).lef
+
 # release
-# sign-off of both levels with the command's release bars, then the hand-off views of both levels with their checks
+# sign-off of the three levels with the command's release bars, then the hand-off views of each with their checks
 # and the checks' failing-input tests. A release run holds its figures to runs/signoff.csv and cannot write it, so
 # the record is written by a run of its own, make signoff SIGNOFF_ARGS="-j 8 --record"
 .PHONY: release
 release:
 	@status=0; \
 	$(SIGNOFF_MAKE) -k --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" || status=1; \
-	$(SIGNOFF_MAKE) --no-print-directory views eco-views test-check-sdc-views test-compare-views || status=1; \
+	$(SIGNOFF_MAKE) --no-print-directory views eco-views fast-views test-check-sdc-views test-compare-views || status=1; \
 	$(ECO_MAKE) test-check-sdc-views || status=1; \
+	$(FAST_MAKE) test-check-sdc-views || status=1; \
 	exit $$status
 
 clean-flow:
@@ -288,14 +357,23 @@ include $(wildcard tools/*.mk)
 # the checks of every landing
 # sign-off's function checks on the sources, the ring bench and the prescale wrap on the rtl, the flow through
 # global placement with its checks, equivalence of that netlist, the floorplan and scan targets on the placed
-# design, sign-off's early run on the placed DEF, and the derived kit of the eco with its check
+# design, sign-off's early run on the placed DEF, the derived kit of the eco with its check, and the same function
+# checks and early run for the speed grade
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_ARGS ?=
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff sim-ci ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit
+ci: ci-signoff sim-ci ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit ci-fast
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_ONLY) $(SIGNOFF_CI_ARGS)
 
 ci-early: $(BUILD)/early.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/early.def $(SIGNOFF_CI_ARGS)
+
+# the speed grade: its function checks at 0.714 ns, and its flow through global placement with the early run
+SIGNOFF_FAST_ONLY ?= lock,design,bench
+.PHONY: ci-fast
+ci-fast: kit-eco
+	signoff run signoff/$(DESIGN)_fast.toml --only $(SIGNOFF_FAST_ONLY) $(SIGNOFF_CI_ARGS)
+	$(FAST_MAKE) early-def
+	signoff run signoff/$(DESIGN)_fast.toml --early $(FAST_BUILD)/early.def $(SIGNOFF_CI_ARGS)

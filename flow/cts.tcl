@@ -93,8 +93,45 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports scan_en]
 read_sdc $::env(SDC_SHIFT)
 repair_design
+
+# a level may build the shift hold delay from buffers of another threshold voltage, whose delay at the slow
+# corner is a smaller multiple of that at the fast one, so that the chain starts keep their functional window
+if {[info exists shift_hold_buffers]} {
+    set other_buffers {}
+    foreach cell [get_lib_cells {*/BUF*}] {
+        if {![string match $shift_hold_buffers [get_name $cell]]} {
+            lappend other_buffers $cell
+        }
+    }
+    set_dont_use $other_buffers
+}
+set before_shift [dict create]
+foreach inst [$block getInsts] {
+    dict set before_shift [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists shift_hold_buffers]} {
+    unset_dont_use $other_buffers
+    bar_cells
+}
+
+# the shift hold buffers stay as placed, since setup repair in the functional mode would trade their threshold
+# voltage for leakage down to its margin and give back the window that they were chosen to keep
+set shift_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_shift [$inst getName]]} {
+        lappend shift_buffers [$inst getName]
+    }
+}
+if {[llength $shift_buffers]} {
+    set_dont_touch [get_cells $shift_buffers]
+}
+puts "shift hold buffers kept: [llength $shift_buffers]"
 read_constraints_on_tree
+
+# hold repair can take setup slack that it does not see, so the functional mode's setup is repaired once more,
+# keeping every buffer that hold repair placed
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 save_stage 4_2_repair

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/port_registers.tcl
 
 read_verilog $::env(NETLIST)
 link_design trg
@@ -45,6 +46,7 @@ set keepout_area [expr {$stage_count * ($sram_width + $sram_halo_pin + $hold_roo
 # outline
 # taps are counted as end caps on both ends of every row, one more tap in each row beside an sram pair,
 # and one tap every two tap distances in each row
+# a level that takes another's outline gives the die in its settings, and the core follows from the margin
 set tap_area [expr {0.108 * 0.27}]
 set core_area [expr {$cell_area / $target_utilization + $keepout_area}]
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -54,10 +56,19 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set taps [expr {$rows * (2 + $core_width / (2 * $tap_distance)) + $stage_count / 2 * $sram_height / 0.27}]
     set core_area [expr {($cell_area + $taps * $tap_area) / $target_utilization + $keepout_area}]
 }
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+    set core_width [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set utilization [expr {($cell_area + $taps * $tap_area) / ($core_width * $core_height - $keepout_area)}]
+    puts [format "outline: given, utilization %.1f%% against the %.0f%% that sizes the derived outline" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+    set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
+    set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+}
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2, taps about %.0f" \
     $die_width $die_height $core_width $core_height $cell_area $taps]
 
@@ -97,6 +108,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 source $flow_dir/pins.tcl
 swap_scan_flops
+if {[info exists tap_strip_height]} {
+    hold_tap_registers
+}
+
+# clock gates
+# a level may give the gates the threshold voltage of the tree's buffers, so that gated and free branches
+# scale alike between corners
+if {[info exists clock_gate_master]} {
+    set gate_master [$db findMaster $clock_gate_master]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $inst swapMaster $gate_master
+            incr gates
+        }
+    }
+    puts "clock gates: $gates on $clock_gate_master"
+}
 source $flow_dir/pdn.tcl
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/port_registers.tcl
 load_stage 2_floorplan
 bar_cells
 

@@ -9,6 +9,22 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # scan_en is held by case analysis, which buffer_ports passes by
 insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_R
 
+# timing repair would merge some port buffers into the gates behind them, so they are kept
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # design rules
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]

@@ -182,24 +182,168 @@ proc stitch_scan_chains {} {
         error "scan: [dict size $domain_of] of $all_scan scan flops traced to a clock port"
     }
 
+    # chain ends
+    # where the level asks for it, each chain starts and ends on the free register nearest its scan port, held
+    # beside the port, and the slices share out the rest
+    set ends [dict create]
+    if {[info exists ::scan_end_box]} {
+        set taken [dict create]
+        for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+            set flops [expr {$chain == $ring_chain ? $ring_flops : $core_flops}]
+            set first [nearest_free_flop $flops "scan_in\[$chain\]" $taken {}]
+            dict set taken [$first getName] 1
+            set last [nearest_free_flop $flops "scan_out\[$chain\]" $taken $domain_of]
+            dict set taken [$last getName] 1
+            dict set ends $chain [list $first $last]
+        }
+        set core_flops [free_flops $core_flops $taken]
+        set ring_flops [free_flops $ring_flops $taken]
+    }
+
     # core chains by slices from west to east
     set located {}
     foreach inst $core_flops {
         lappend located [list $inst [lindex [inst_location $inst] 0]]
     }
     set located [lsort -integer -index 1 $located]
-    set count [llength $located]
+    set count [expr {[llength $located] + ([dict size $ends] ? 2 * $core_chains : 0)}]
     set start 0
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set length [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
+        set body_length [expr {[dict exists $ends $chain] ? $length - 2 : $length}]
         set slice {}
-        foreach entry [lrange $located $start [expr {$start + $length - 1}]] {
+        foreach entry [lrange $located $start [expr {$start + $body_length - 1}]] {
             lappend slice [lindex $entry 0]
         }
-        set start [expr {$start + $length}]
-        connect_chain $chain [chain_order $slice] $domain_of
+        set start [expr {$start + $body_length}]
+        connect_chain $chain [with_ends $chain [chain_order $slice] $ends] $domain_of
         puts "scan: chain $chain holds $length core flops"
     }
-    connect_chain $ring_chain [chain_order $ring_flops] $domain_of
-    puts "scan: chain $ring_chain holds [llength $ring_flops] ring flops"
+    set ring_order [with_ends $ring_chain [chain_order $ring_flops] $ends]
+    connect_chain $ring_chain $ring_order $domain_of
+    puts "scan: chain $ring_chain holds [llength $ring_order] ring flops"
+    if {[dict size $ends]} {
+        hold_chain_ends $ends
+    }
+}
+
+proc free_flops {flops taken} {
+    set free {}
+    foreach inst $flops {
+        if {![dict exists $taken [$inst getName]]} {
+            lappend free $inst
+        }
+    }
+    return $free
+}
+
+proc with_ends {chain order ends} {
+    if {![dict exists $ends $chain]} {
+        return $order
+    }
+    lassign [dict get $ends $chain] first last
+    return [concat [list $first] $order [list $last]]
+}
+
+# the free register nearest a port, never a synchronizer's first stage where it ends a chain
+proc nearest_free_flop {flops port taken domain_of} {
+    lassign [pin_centre [[ord::get_db_block] findBTerm $port]] x y
+    set best ""
+    foreach inst $flops {
+        if {[dict exists $taken [$inst getName]]} {
+            continue
+        }
+        if {[dict size $domain_of] && [first_sync_stage $inst $domain_of]} {
+            continue
+        }
+        lassign [inst_location $inst] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc box_clear {obstacles left right bottom top} {
+    foreach box $obstacles {
+        lassign $box box_left box_right box_bottom box_top
+        if {$box_left < $right && $box_right > $left && $box_bottom < $top && $box_top > $bottom} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc box_span {box} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]]
+}
+
+# each end register in a box under its port on the north edge
+proc hold_chain_ends {ends} {
+    global scan_end_box
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $scan_end_box width height
+    set top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+    set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+
+    # the srams and their keep-outs reach the north edge, so a box over one moves aside, and the boxes
+    # already given out count as obstacles too
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend obstacles [box_span [$inst getBBox]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend obstacles [box_span [$blockage getBBox]]
+    }
+
+    set moved {}
+    set offsets {}
+    dict for {chain pair} $ends {
+        foreach inst $pair port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            set x [expr {[lindex [pin_centre [$block findBTerm $port]] 0] / double($dbu)}]
+
+            # the nearest clear place in the top rows, counting a row lower as far as a step aside
+            set best ""
+            for {set level 0} {$level < 8} {incr level} {
+                set box_top [expr {$top - $level * $height}]
+                for {set step 0} {$step < 400} {incr step} {
+                    set found ""
+                    foreach left [list [expr {$x - $width / 2 - $step * 0.216}] [expr {$x - $width / 2 + $step * 0.216}]] {
+                        if {$left >= $core_left && $left + $width <= $core_right && \
+                                [box_clear $obstacles $left [expr {$left + $width}] [expr {$box_top - $height}] $box_top]} {
+                            set found $left
+                            break
+                        }
+                    }
+                    if {$found ne ""} {
+                        break
+                    }
+                }
+                if {$found eq ""} {
+                    continue
+                }
+                set cost [expr {abs($found + $width / 2 - $x) + $level * $height}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $found $box_top]
+                }
+            }
+            lassign $best cost left box_top
+            lassign [inst_location $inst] inst_x inst_y
+            lappend moved [expr {abs($inst_x / double($dbu) - $x) + abs($top - $inst_y / double($dbu))}]
+            lappend offsets [expr {abs($left + $width / 2 - $x) + $top - $box_top}]
+            lappend obstacles [list $left [expr {$left + $width}] [expr {$box_top - $height}] $box_top]
+            hold_in_region [string map {[ _ ] {}} $port] [list $inst] $left [expr {$box_top - $height}] \
+                [expr {$left + $width}] $box_top
+        }
+    }
+    puts [format "scan: chain ends held beside their ports, %.1f um from them at most before, boxes %.1f um away at most" \
+        [tcl::mathfunc::max {*}$moved] [tcl::mathfunc::max {*}$offsets]]
 }

@@ -1,7 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
-source $flow_dir/settings.tcl
+# a level's own settings file sources these and changes what differs
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+} else {
+    source $flow_dir/settings.tcl
+}
 set_thread_count 8
 
 # technology, cells and sram views

@@ -4,7 +4,14 @@ module reset_tb;
 
   import trg_pkg::*;
 
-  localparam realtime CORE_PERIOD = 0.909;
+  // the level's core period, 0.909 ns unless +period_ns gives another
+  function automatic realtime level_period();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns;
+    return 0.909;
+  endfunction
+
+  realtime core_period = level_period();
   localparam realtime RING_PERIOD = 4.0;
   localparam int ACTED_CYCLES = 4;
   localparam int RESPONSE_TIMEOUT = 200;
@@ -50,7 +57,7 @@ module reset_tb;
     .scan_out(scan_out)
   );
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always #(core_period / 2) core_clk = ~core_clk;
   always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   int errors = 0;

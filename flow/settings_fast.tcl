@@ -1,0 +1,29 @@
+# the speed grade trg_fast: the settings of trg, and what differs
+source [file join [file dirname [info script]] settings.tcl]
+
+# floorplan
+# the outline of trg is given, so that the grade takes the same place in each pipe; the core, the srams and the
+# pins follow from it as they do in trg
+set die_size {200.016 127.44}
+
+# port registers
+# the tap registers of each stage stand in a strip of this height (um) along the south edge under its column,
+# and each scan chain starts and ends on a register held in a box (width, height in um) under its port
+set tap_strip_height 12
+set scan_end_box {2.16 2.16}
+
+# clock gates
+# the gates take the lvt of the tree's buffers, since an rvt gate's delay grows 2.7 times from the fast to the
+# slow corner against 1.4 times for the buffers, which left port registers 27 ps from the mean arrival (9 ps
+# with lvt gates)
+set clock_gate_master ICGx1_ASAP7_75t_L
+
+# timing repair
+# shift hold is met with lvt buffers, whose delay grows less from the fast to the slow corner than that of rvt
+# buffers, so the same hold delay takes less of the functional window where the two meet
+set shift_hold_buffers BUF*_ASAP7_75t_L
+
+# power grid
+# the srams draw 6.4 mW each at 1.4 GHz, so the unit's own M9 straps stand twice as dense as in trg to keep its
+# static drop within its 1% share, under the same feed rows of the chip
+set m9_pitch 5.4

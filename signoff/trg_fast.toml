@@ -1,0 +1,69 @@
+include = ["signoff/trg_fast.limits.toml", "signoff/trg_common.toml", "signoff/trg_fast_grid.toml"]
+design = "design_fast.json"
+
+# the grade's build folder, the frozen design's, and the derived kit's libraries
+[vars]
+build = "build/trg_fast"
+frozen = "build/trg"
+kit = "build/kit_eco/platforms/asap7/lib/NLDM"
+
+[files]
+synth = "$build/synth/trg.v"
+def = "$build/5_3_fill.def"
+gds = "$build/trg.gds"
+
+# the updated kit of the eco, with the three threshold voltages
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["$kit/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz", "$kit/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz", "$kit/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "$kit/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz"]
+rcx = "build/kit_eco/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["$kit/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz", "$kit/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz", "$kit/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib", "$kit/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz"]
+rcx = "build/kit_eco/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["$kit/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz", "$kit/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz", "$kit/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib", "$kit/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
+       "$kit/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz", "$kit/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
+       "$kit/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz", "$kit/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+       "$kit/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz"]
+rcx = "build/kit_eco/platforms/asap7/rcx_patterns.rules"
+
+# the grade takes the outline and the pins of trg; the macros are compared by the project's floorplan check
+[frozen]
+start = "$frozen/5_3_fill.def"
+keep = ["pins", "pin_order", "outline"]
+
+# the core period of the level, which the constraints take
+[[mode]]
+name = "func"
+sdc = ["constraints/trg_func.sdc"]
+vars = { CORE_PERIOD = "714" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trg_shift.sdc"]
+vars = { CORE_PERIOD = "714" }

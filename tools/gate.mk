@@ -46,9 +46,11 @@ scan-sim-broken: $(GATE_NETLIST) $(GATE_LVT_MODELS)
 	grep -E "^chain +$(GATE_BROKEN_CHAIN):.* [1-9][0-9]* wrong" $(GATE_DIR)/scan_sim_broken.log
 	grep "scan shift FAIL: 1 of" $(GATE_DIR)/scan_sim_broken.log
 
-# four-state reset run on the rtl and on the netlist
-GATE_RESET_RTL = $(GATE_SIM) --top reset_tb $(GATE_MODELS) $(RTL_FILES) tests/gate/reset_tb.sv
-GATE_RESET_NETLIST = $(GATE_SIM) --top reset_tb $(GATE_MODELS) rtl/trg_pkg.sv $(GATE_NETLIST) tests/gate/reset_tb.sv
+# four-state reset run on the rtl and on the netlist, at the level's core period
+GATE_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD) / 1000 }')
+GATE_RESET_RTL = $(GATE_SIM) --top reset_tb $(GATE_MODELS) $(RTL_FILES) tests/gate/reset_tb.sv +period_ns=$(GATE_PERIOD_NS)
+GATE_RESET_NETLIST = $(GATE_SIM) --top reset_tb $(GATE_MODELS) rtl/trg_pkg.sv $(GATE_NETLIST) tests/gate/reset_tb.sv \
+    +period_ns=$(GATE_PERIOD_NS)
 
 reset-sim: reset-sim-rtl reset-sim-netlist
 

@@ -5,11 +5,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count 8
 
-# slow corner, lvt and rvt
-# slvt is left out so that its share stays under the specification's limit by
-# construction; lvt gives the speed, rvt the leakage where paths have slack.
+# slow corner, the level's threshold voltages (SYNTH_VTS), rvt and lvt unless
+# it names others: lvt gives the speed, rvt the leakage where paths have slack.
+set vts {RVT LVT}
+if {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne ""} {
+    set vts $::env(SYNTH_VTS)
+}
 set cell_libs {}
-foreach vt {RVT LVT} {
+foreach vt $vts {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         lappend cell_libs {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_*.lib*]]
     }
@@ -17,7 +20,9 @@ foreach vt {RVT LVT} {
 read_liberty {*}$cell_libs
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 
 # barred cells

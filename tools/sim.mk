@@ -84,3 +84,79 @@ sim-ring-poppy: $(SIM_RING_DIR)/files.f
 # the ring bench and the prescale wrap in the simulator's faster build, for every landing
 .PHONY: sim-ci
 sim-ci: sim-ring-poppy sim-long-poppy
+
+# reset stretch: one unit, a core reset of one or two cycles swept across a request in flight, with the
+# synchronizers' first stages taking either value inside the crossing window
+SIM_STRETCH_DIR ?= build/sim_stretch
+SIM_STRETCH_1_0_DIR ?= build/sim_stretch_1_0
+SIM_STRETCH_PERIODS ?= 0.714 0.909
+SIM_STRETCH_1_0_PERIODS ?= 0.714
+SIM_STRETCH_CROSSINGS ?= worst random
+# release 1.0 (tag v1.0), named by its commit because a clone may come without tags
+SIM_STRETCH_RELEASE ?= b2699e1
+# a stretch other than the release's, for a broken copy of its bridge
+SIM_STRETCH_1_0_CYCLES ?=
+
+SIM_STRETCH_COPY := $(SIM_STRETCH_1_0_DIR)/$(if $(SIM_STRETCH_1_0_CYCLES),stretch_$(SIM_STRETCH_1_0_CYCLES),release)
+SIM_STRETCH_BENCH := $(SIM_BENCH) tb/trg_reset_stretch_tb.sv
+SIM_STRETCH_SOURCES := $(SIM_RTL) $(SIM_STRETCH_BENCH)
+SIM_STRETCH_1_0_RTL := $(patsubst rtl/%,$(SIM_STRETCH_COPY)/rtl/%,$(SIM_RTL))
+SIM_STRETCH_1_0_SOURCES := $(SIM_STRETCH_1_0_RTL) $(SIM_STRETCH_BENCH)
+
+# a run passes on a BENCH PASS line with no BENCH FAIL line and a zero exit status
+# arguments: log prefix, periods, simulator command
+define run_stretch
+	@fail=0; for period in $(2); do for crossing in $(SIM_STRETCH_CROSSINGS); do \
+	  log=$(1)_$${period}_$$crossing.log; \
+	  start=$$(date +%s.%N); \
+	  $(3) +period_ns=$$period +seed=$(SIM_SEED) +crossing=$$crossing > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  printf '%-16s %6.2f s  %s\n' "$$period $$crossing" $$(echo "$$end - $$start" | bc) "$$result"; \
+	  grep -E '^stretch:' $$log; \
+	  grep -m 1 -E '^BENCH FAIL .' $$log; \
+	  if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log || [ $$status -ne 0 ]; then fail=1; fi; \
+	done; done; exit $$fail
+endef
+
+.PHONY: sim-stretch sim-stretch-verilator sim-stretch-poppy sim-stretch-1-0 sim-stretch-1-0-verilator sim-stretch-1-0-poppy
+
+sim-stretch: sim-stretch-verilator sim-stretch-poppy
+sim-stretch-1-0: sim-stretch-1-0-verilator sim-stretch-1-0-poppy
+
+$(SIM_STRETCH_DIR)/files.f: $(SIM_STRETCH_SOURCES)
+	$(call file_list,$@,$(SIM_STRETCH_SOURCES))
+
+$(SIM_STRETCH_DIR)/verilator/Vtrg_reset_stretch_tb: $(SIM_STRETCH_SOURCES)
+	$(call verilate,$(SIM_STRETCH_DIR),trg_reset_stretch_tb,$(SIM_STRETCH_SOURCES))
+
+sim-stretch-verilator: $(SIM_STRETCH_DIR)/verilator/Vtrg_reset_stretch_tb
+	$(call run_stretch,$(SIM_STRETCH_DIR)/verilator,$(SIM_STRETCH_PERIODS),$<)
+
+sim-stretch-poppy: $(SIM_STRETCH_DIR)/files.f
+	$(call run_stretch,$(SIM_STRETCH_DIR)/poppy,$(SIM_STRETCH_PERIODS),$(SIM_POPPY) $< --top trg_reset_stretch_tb)
+
+# the release's bridge with the current RTL around it, so that the stretch is the only difference
+$(SIM_STRETCH_COPY)/rtl/%.sv: rtl/%.sv
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SIM_STRETCH_COPY)/rtl/trg_ring_bridge.sv:
+	mkdir -p $(dir $@)
+	git show $(SIM_STRETCH_RELEASE):rtl/trg_ring_bridge.sv > $@.tmp
+	$(if $(SIM_STRETCH_1_0_CYCLES),sed -i 's/localparam int STRETCH_CYCLES = [0-9]*;/localparam int STRETCH_CYCLES = $(SIM_STRETCH_1_0_CYCLES);/' $@.tmp)
+	grep -q 'localparam int STRETCH_CYCLES = $(or $(SIM_STRETCH_1_0_CYCLES),[0-9]*);' $@.tmp
+	mv $@.tmp $@
+
+$(SIM_STRETCH_COPY)/files.f: $(SIM_STRETCH_1_0_SOURCES)
+	$(call file_list,$@,$(SIM_STRETCH_1_0_SOURCES))
+
+$(SIM_STRETCH_COPY)/verilator/Vtrg_reset_stretch_tb: $(SIM_STRETCH_1_0_SOURCES)
+	$(call verilate,$(SIM_STRETCH_COPY),trg_reset_stretch_tb,$(SIM_STRETCH_1_0_SOURCES))
+
+sim-stretch-1-0-verilator: $(SIM_STRETCH_COPY)/verilator/Vtrg_reset_stretch_tb
+	$(call run_stretch,$(SIM_STRETCH_COPY)/verilator,$(SIM_STRETCH_1_0_PERIODS),$<)
+
+sim-stretch-1-0-poppy: $(SIM_STRETCH_COPY)/files.f
+	$(call run_stretch,$(SIM_STRETCH_COPY)/poppy,$(SIM_STRETCH_1_0_PERIODS),$(SIM_POPPY) $< --top trg_reset_stretch_tb)

@@ -329,12 +329,24 @@ fast-signoff: fast
 	exit $$status
 
 # the grade's views, then its abstract and pin order against those of trg, which make views writes
+# the grade's M9 straps, which are its supply pins, stand twice as dense, so those pins are held to their names,
+# layers and the outline, and every other part of the abstract is compared as for the eco
 FAST_VIEWS = $(FAST_BUILD)/views
-.PHONY: fast-views
+COMPARE_FAST_VIEWS = python3 scripts/compare_views.py --frozen-lef $(FROZEN_VIEWS)/$(DESIGN).lef \
+    --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv --eco-pins $(FAST_VIEWS)/$(DESIGN)_pins.csv --supply-straps own
+.PHONY: fast-views test-compare-fast-views
 fast-views: fast
 	$(FAST_MAKE) views
-	python3 scripts/compare_views.py --frozen-lef $(FROZEN_VIEWS)/$(DESIGN).lef --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv \
-	    --eco-pins $(FAST_VIEWS)/$(DESIGN)_pins.csv --eco-lef $(FAST_VIEWS)/$(DESIGN).lef
+	$(COMPARE_FAST_VIEWS) --eco-lef $(FAST_VIEWS)/$(DESIGN).lef
+
+# the comparison must refuse a copy of the grade's abstract with trig_out one m5 track further east
+test-compare-fast-views:
+	rm -rf $(VIEWS_TEST)/fast_abstract && mkdir -p $(VIEWS_TEST)/fast_abstract
+	awk '$$1 == "PIN" { pin = $$2 } pin == "trig_out" && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048 } { print }' \
+	    $(FAST_VIEWS)/$(DESIGN).lef > $(VIEWS_TEST)/fast_abstract/$(DESIGN).lef
+	! cmp -s $(FAST_VIEWS)/$(DESIGN).lef $(VIEWS_TEST)/fast_abstract/$(DESIGN).lef
+	! $(COMPARE_FAST_VIEWS) --eco-lef $(VIEWS_TEST)/fast_abstract/$(DESIGN).lef > $(VIEWS_TEST)/fast_abstract/compare.log
+	grep "^pins *FAIL.*trig_out has other shapes" $(VIEWS_TEST)/fast_abstract/compare.log
 
 # release
 # sign-off of the three levels with the command's release bars, then the hand-off views of each with their checks
@@ -344,7 +356,8 @@ fast-views: fast
 release:
 	@status=0; \
 	$(SIGNOFF_MAKE) -k --no-print-directory signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS) --release" || status=1; \
-	$(SIGNOFF_MAKE) --no-print-directory views eco-views fast-views test-check-sdc-views test-compare-views || status=1; \
+	$(SIGNOFF_MAKE) --no-print-directory views eco-views fast-views test-check-sdc-views test-compare-views \
+	    test-compare-fast-views || status=1; \
 	$(ECO_MAKE) test-check-sdc-views || status=1; \
 	$(FAST_MAKE) test-check-sdc-views || status=1; \
 	exit $$status

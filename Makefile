@@ -144,7 +144,7 @@ views: $(FINAL).odb $(FINAL).def $(BUILD)/$(DESIGN).gds
 	done
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    echo "views: $${mode} $$corner constraints"; \
-	    MODE=$$mode CORNER=$$corner STAGE=$(notdir $(FINAL)) VIEWS_DIR=$(VIEWS) SLACK_DIR=$(VIEW_CHECK) $(PNR_COMMAND) flow/sdc_views.tcl \
+	    MODE=$$mode CORNER=$$corner STAGE=$(notdir $(FINAL)) VIEWS_DIR=$(VIEWS) SLACK_DIR=$(VIEW_CHECK) openroad -exit -no_init flow/sdc_views.tcl \
 	        > $(VIEW_CHECK)/write_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/write_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	python3 scripts/pin_order.py --def $(FINAL).def --lef $(VIEWS)/$(DESIGN).lef --output $(VIEWS)/$(DESIGN)_pins.csv

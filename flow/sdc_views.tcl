@@ -4,7 +4,10 @@ set corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 4
 set views_dir $::env(VIEWS_DIR)
-read_db $build_dir/$::env(STAGE).odb
+
+# the routed layout as DEF in OpenSTA, the timer that reads the views, because the flow's timer gives some
+# compound cells (AO32 among them) up to 10% more delay than OpenSTA on the same tables
+read_def $build_dir/$::env(STAGE).def
 source $platform/setRC.tcl
 read_stage_parasitics $::env(STAGE)
 set design [[ord::get_db_block] getName]
@@ -32,6 +35,23 @@ proc constraint_lines {path} {
 }
 set lines [constraint_lines $sdc]
 
+# the level's core period becomes a figure, and the check that it is set goes
+set core_period $::env(CORE_PERIOD)
+set level_lines {}
+set in_check 0
+foreach line $lines {
+    if {[regexp {^if \{!\[info exists ::env\(CORE_PERIOD\)\]\} \{$} $line]} {
+        set in_check 1
+    } elseif {$in_check} {
+        set in_check [expr {$line ne "\}"}]
+    } elseif {[regexp {^set core_period } $line]} {
+        continue
+    } else {
+        lappend level_lines [string map [list {$::env(CORE_PERIOD)} $core_period {$core_period} $core_period] $line]
+    }
+}
+set lines $level_lines
+
 # clock arrival at each budget's reference pin
 # read_sdc leaves the constraints' variables global, so the reference pin that the sign-off command's arrival
 # script chose is read back from them rather than chosen again
@@ -57,9 +77,8 @@ if {![dict size $arrivals]} {
     error "$sdc sets no budget against the clock arrival"
 }
 
-# credit of the clock path that an output port's register shares with the reference register
-# the flow's timer removes this pessimism on an output budget with a reference pin, where OpenSTA does not, and its
-# own report gives the figure
+# credit of the clock path that an output port's register shares with the reference register, as the timer's own
+# report gives it; OpenSTA takes none on an output budget with a reference pin, so the figure is 0 there
 proc shared_clock_credit {port side} {
     with_output_to_variable text [list report_checks -to $port -path_delay $side -format full_clock_expanded -digits 6]
     if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism$} $text -> credit]} {
@@ -98,8 +117,8 @@ foreach line $lines {
                 [dict get $arrival clock] [dict get $arrival pin] $corner [dict get $arrival early] [dict get $arrival late]]
         }
         lappend view "# each input figure is the budget plus the late arrival for -max and the early arrival for -min" \
-            "# each output figure is the budget less the early arrival for -max and the late arrival for -min, with the pessimism of" \
-            "# the clock path that the port's register shares with the reference register removed, so the output ports differ"
+            "# each output figure is the budget less the late arrival for -max and the early arrival for -min, as OpenSTA reads" \
+            "# an output budget against a reference pin"
     } elseif {[regexp {^set \w+ \[at_mean_arrival \w+\]$} $line]} {
         continue
     } elseif {[regexp {^set_input_delay \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> variable side budget objects]} {
@@ -108,7 +127,7 @@ foreach line $lines {
         lappend view [format "set_input_delay -clock %s -%s %.3f %s" [dict get $arrival clock] $side $figure $objects]
     } elseif {[regexp {^set_output_delay \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> variable side budget objects]} {
         set arrival [dict get $arrivals $variable]
-        set base [dict get $arrival [expr {$side eq "max" ? "early" : "late"}]]
+        set base [dict get $arrival [expr {$side eq "max" ? "late" : "early"}]]
         set groups [dict create]
         foreach port [uplevel #0 [list subst $objects]] {
             set figure [format %.3f [expr {$budget - $base - [shared_clock_credit $port $side]}]]
@@ -135,7 +154,7 @@ set view [lmap line $view {
 
 # the view must read alone
 set text [join $view \n]\n
-foreach word {source at_mean_arrival timing_view "info script" "\{*\}" /opt/ constraints/} {
+foreach word {source at_mean_arrival timing_view "info script" "\{*\}" /opt/ constraints/ ::env core_period} {
     if {[string first $word $text] >= 0} {
         error "$view_name still holds '$word'"
     }

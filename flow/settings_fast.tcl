@@ -19,8 +19,8 @@ set scan_end_box {2.16 2.16}
 set clock_gate_master ICGx1_ASAP7_75t_L
 
 # timing repair
-# shift hold is met with lvt buffers, whose delay grows less from the fast to the slow corner than that of rvt
-# buffers, so the same hold delay takes less of the functional window where the two meet
+# shift hold is met with lvt buffers, whose delay grows about 2.0 times from the fast to the slow corner against
+# 2.2 times for rvt buffers, so the same hold delay takes a little less of the functional window where the two meet
 set shift_hold_buffers BUF*_ASAP7_75t_L
 
 # power grid

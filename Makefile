@@ -329,11 +329,9 @@ fast-signoff: fast
 	exit $$status
 
 # the grade's views, then its abstract and pin order against those of trg, which make views writes
-# the grade's M9 straps, which are its supply pins, stand twice as dense, so those pins are held to their names,
-# layers and the outline, and every other part of the abstract is compared as for the eco
 FAST_VIEWS = $(FAST_BUILD)/views
 COMPARE_FAST_VIEWS = python3 scripts/compare_views.py --frozen-lef $(FROZEN_VIEWS)/$(DESIGN).lef \
-    --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv --eco-pins $(FAST_VIEWS)/$(DESIGN)_pins.csv --supply-straps own
+    --frozen-pins $(FROZEN_VIEWS)/$(DESIGN)_pins.csv --eco-pins $(FAST_VIEWS)/$(DESIGN)_pins.csv
 .PHONY: fast-views test-compare-fast-views
 fast-views: fast
 	$(FAST_MAKE) views

@@ -44,8 +44,10 @@ set m6_offset 2.7
 set m8_width 1.6
 set m8_pitch 10.8
 set m8_offset 5.4
+# the M9 straps, the unit's supply pins, repeat every 5.4 um for each net, twice as dense as in release 1.0, which
+# halves the M9 share of the static drop for the speed grade's 6.4 mW srams and keeps a margin in every level
 set m9_width 1.6
-set m9_pitch 10.8
+set m9_pitch 5.4
 set m9_offset 5.4
 set sram_m5_width 0.216
 set sram_m5_pitch 4.32

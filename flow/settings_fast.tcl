@@ -22,8 +22,3 @@ set clock_gate_master ICGx1_ASAP7_75t_L
 # shift hold is met with lvt buffers, whose delay grows about 2.0 times from the fast to the slow corner against
 # 2.2 times for rvt buffers, so the same hold delay takes a little less of the functional window where the two meet
 set shift_hold_buffers BUF*_ASAP7_75t_L
-
-# power grid
-# the srams draw 6.4 mW each at 1.4 GHz, so the unit's own M9 straps stand twice as dense as in trg to keep its
-# static drop within its 1% share, under the same feed rows of the chip
-set m9_pitch 5.4

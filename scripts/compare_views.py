@@ -102,23 +102,7 @@ def read_pin_order(path):
     return rows
 
 
-def supply_differences(frozen, eco, size):
-    problems = []
-    counts = []
-    for name in sorted(frozen):
-        frozen_layers = sorted({shape[0] for shape in frozen[name]["shapes"]})
-        eco_layers = sorted({shape[0] for shape in eco[name]["shapes"]})
-        if frozen_layers != eco_layers:
-            problems.append("%s is on %s, frozen %s" % (name, " ".join(eco_layers), " ".join(frozen_layers)))
-        outside = [shape for shape in eco[name]["shapes"] if shape[1] != "RECT" or min(shape[2:]) < 0
-                   or max(shape[2], shape[4]) > size[0] or max(shape[3], shape[5]) > size[1]]
-        if outside:
-            problems.append("%s has %d shapes that are no rectangle inside the outline" % (name, len(outside)))
-        counts.append("%s %d shapes against %d" % (name, len(eco[name]["shapes"]), len(frozen[name]["shapes"])))
-    return problems, ", ".join(counts)
-
-
-def pin_differences(frozen, eco, supply_own=False):
+def pin_differences(frozen, eco):
     problems = []
     for name in sorted(set(frozen) - set(eco)):
         problems.append("%s is missing from the eco" % name)
@@ -128,8 +112,6 @@ def pin_differences(frozen, eco, supply_own=False):
         for key in ("direction", "use", "shape"):
             if frozen[name][key] != eco[name][key]:
                 problems.append("%s %s is %s, frozen %s" % (name, key, eco[name][key] or "none", frozen[name][key] or "none"))
-        if supply_own and frozen[name]["use"] in ("POWER", "GROUND"):
-            continue
         frozen_layers = sorted({shape[0] for shape in frozen[name]["shapes"]})
         eco_layers = sorted({shape[0] for shape in eco[name]["shapes"]})
         if frozen_layers != eco_layers:
@@ -151,9 +133,6 @@ def main():
     parser.add_argument("--eco-lef", required=True)
     parser.add_argument("--frozen-pins", required=True)
     parser.add_argument("--eco-pins", required=True)
-    parser.add_argument("--supply-straps", choices=("same", "own"), default="same",
-                        help="own: the other level has a grid of its own, so its supply pins keep their names, layers "
-                             "and the outline, and their shapes are counted")
     arguments = parser.parse_args()
 
     try:
@@ -179,16 +158,8 @@ def main():
     failures += report("macro", problems, "%s, %.3f x %.3f um" % (frozen_name, size[0], size[1]))
 
     # pins and obstructions
-    supply_own = arguments.supply_straps == "own"
-    problems = pin_differences(frozen["pins"], eco["pins"], supply_own)
+    problems = pin_differences(frozen["pins"], eco["pins"])
     failures += report("pins", problems, "%d in the frozen abstract, %d in the eco's" % (len(frozen["pins"]), len(eco["pins"])))
-    if supply_own:
-        supply = {name: pin for name, pin in frozen["pins"].items() if pin["use"] in ("POWER", "GROUND")}
-        if not supply or any(name not in eco["pins"] for name in supply):
-            failures += report("supply pins", ["a supply pin is missing"], "")
-        else:
-            problems, counts = supply_differences(supply, eco["pins"], size)
-            failures += report("supply pins", problems, counts)
     problems = []
     if sorted(frozen["obstructions"]) != sorted(eco["obstructions"]):
         frozen_layers = sorted({shape[0] for shape in frozen["obstructions"]})

@@ -33,7 +33,7 @@ def main():
     text = open(arguments.def_file).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     lines = [
-        "# written by scripts/power_sources.py from the grade's routed layout; do not edit by hand",
+        "# written by scripts/power_sources.py from the routed layout; do not edit by hand",
         "# the chip grid lands on the M9 straps from Pad straps that cross the unit at y = %s um, so each rail is"
         % ", ".join("%g" % row for row in arguments.rows),
         "# fed only at those crossings and the drop is the unit's own share of the limit",

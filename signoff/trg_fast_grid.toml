@@ -1,4 +1,4 @@
-# written by scripts/power_sources.py from the grade's routed layout; do not edit by hand
+# written by scripts/power_sources.py from the routed layout; do not edit by hand
 # the chip grid lands on the M9 straps from Pad straps that cross the unit at y = 16, 48, 80, 112 um, so each rail is
 # fed only at those crossings and the drop is the unit's own share of the limit
 [power]

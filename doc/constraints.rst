@@ -6,7 +6,11 @@ constraint file, ``constraints/trg_func.sdc`` and ``constraints/trg_shift.sdc``.
 Both create their clocks, set what is special to the mode, and read
 ``constraints/trg_common.sdc`` for what the modes share. Times are in ps and
 capacitances in fF, the units of the ASAP7 standard-cell libraries. Every
-step of the flow and sign-off read the same files.
+step of the flow and sign-off read the same files. The core period is the
+level's, given in ps by the environment variable ``CORE_PERIOD``: 909 for
+``trg`` and ``trg_eco``, 714 for the speed grade ``trg_fast``. Each level's
+sign-off configuration sets it in its modes, and make sets it for the flow.
+The files stop with an error where it is missing.
 
 Clocks and modes
 ----------------
@@ -20,7 +24,7 @@ Clocks and modes
      - ``shift``
    * - ``core_clk``
      - ``core_clk``
-     - 909 ps
+     - 909 ps, 714 ps in ``trg_fast``
      - 10000 ps
    * - ``ring_clk``
      - ``ring_clk``
@@ -114,7 +118,8 @@ period less the port delay and the setup uncertainty. For a tap this is
 pin, including the input buffer, the route from the south edge and the
 register's setup time. For ``trig_out`` it is 909 - 410 - 30 = 469 ps, which
 holds the trigger register's clock-to-output delay, the route to the pin at the
-south centre and the output buffer. The ring ports have 4000 - 1600 - 30 =
+south centre and the output buffer. At the speed grade's 714 ps these are
+229 ps and 274 ps. The ring ports have 4000 - 1600 - 30 =
 2370 ps each way. A port register whose clock arrives away from the mean gains
 or loses that difference, and sign-off bounds how far the port registers may
 lie from the mean.
@@ -138,7 +143,7 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous. Each feeds only the first
 stage of the two-flop synchronizer of its own domain. They have no input delay,
-and a maximum delay of 909 ps (one core period, the specification's limit for
+and a maximum delay of one core period (the specification's limit for
 asynchronous inputs) bounds the path from the pin to that stage.
 
 Crossings
@@ -153,8 +158,8 @@ into the ring domain, each into a two-flop synchronizer. The request word
 (``result_status``, ``result_data``) are qualified by those toggles, as the
 Ring crossing document describes in its section Handshake.
 
-Each such path is bounded by ``set_max_delay -ignore_clock_latency`` at 909 ps
-and has its hold check removed. A word and its toggle leave their registers on
+Each such path is bounded by ``set_max_delay -ignore_clock_latency`` at one
+core period and has its hold check removed. A word and its toggle leave their registers on
 the same edge, or the word earlier. The toggle is caught by the first
 synchronizer stage on some edge E of the receiving clock, and the word is taken
 on edge E + 2 at the earliest. With every bit bounded at one core period, the
@@ -166,7 +171,7 @@ unrelated clocks.
 The bounds start at the registers of each clock, not at the clock. A bound
 from the clock would also cover ports timed against it, such as ``scan_en``
 into the ring registers in shift, and replace their 4000 ps budget with
-909 ps.
+one core period.
 
 Exceptions
 ----------
@@ -183,10 +188,10 @@ Each exception stands in the constraint files with its reason above it.
    * - ``set_case_analysis 0`` on ``scan_en``
      - ``func``
      - scan is idle in functional operation
-   * - ``set_max_delay 909`` from ``core_rst_n`` and ``ring_rst_n``
+   * - ``set_max_delay`` of one core period from ``core_rst_n`` and ``ring_rst_n``
      - both
      - asynchronous pins into their synchronizers
-   * - ``set_max_delay 909 -ignore_clock_latency`` from the registers of
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` from the registers of
        each clock to the other clock
      - both
      - asynchronous crossings, bounded as described under Crossings

@@ -37,7 +37,7 @@ which is now the Specification, was fixed for every one of them.
    * - 5
      - A short core reset is missed by the ring domain. A 2-cycle core reset (1.82 ns) is seen by the ring's synchronizer only 45% of the time, so a request in flight can be executed twice, no ``NOT_READY`` is sent, and the handshake stays mismatched.
      - serious
-     - The core's reset indication to the ring domain is stretched to at least 16 core cycles after the reset ends.
+     - The core's reset indication to the ring domain is stretched to at least 16 core cycles after the reset ends (21 since the speed grade, finding 13 of section Speed grade).
      - ``+test=core_reset``, with resets of 1, 2 and 20 cycles at several phases of the two clocks.
    * - 6
      - The planned size was set at twice the estimate. Sign-off allows 1.5 times the planned size, so 100,000 let a netlist of 149,000 logic cells pass.
@@ -161,7 +161,7 @@ given a directed test.
    * - 23
      - A completed request runs again after a short core reset. The plan stretches the core's reset indication to the ring but says nothing of the core's own request receiver. If it starts from a cleared state while the ring still presents the last request, a one-cycle core reset just after an arm write lets the core take that write again, so the unit is armed with cleared configuration and refuses configuration writes.
      - serious
-     - The request crosses as a toggle, and the core side takes the synchronized toggle as seen throughout the core reset and its 16-cycle indication, so only a toggle that moves afterwards is issued. No count decides it (Ring crossing, section Resets). Interface, section Resets, states that a completed request never runs again.
+     - The request crosses as a toggle, and the core side takes the synchronized toggle as seen throughout the core reset and its stretched indication, so only a toggle that moves afterwards is issued. No count decides it (Ring crossing, section Resets). Interface, section Resets, states that a completed request never runs again.
      - ``+test=core_reset``: arm and configuration writes, each followed by core resets of one and two cycles at three phases, with odd and even numbers of completed requests before them.
      - held in the design, now in the bench
    * - 24
@@ -182,3 +182,51 @@ given a directed test.
      - Arming clears every stage's freeze count and frozen state, so the earlier snapshot is abandoned and every stage captures afresh (Interface, sections Arming and Where requests meet).
      - ``+test=rearm``: counts of 255 and 200, re-armed about 100 cycles after the trigger. No stage is frozen 400 cycles later, and a second trigger freezes every stage with the trigger flag and the packet at their depths.
      - fixed in Interface; the design already did so
+
+Speed grade
+-----------
+
+The plan's section on the speed grade at 1.4 GHz was reviewed against the
+budgets at 0.714 ns and the timing reports of release 1.0. The findings keep
+the review's numbers, and the runs named here are recorded in
+runs/fast_grade.rst and runs/bench_reset_stretch.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - no.
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - Chain starts left out. The worst sign-off path of 1.0 ran from ``scan_in[0]`` to the first register of chain 0, most of it shift hold buffers, and would miss at 0.714 ns.
+     - serious
+     - Chain starts are a class of their own. Each chain starts on the register nearest its ``scan_in``, held beside the port, and shift hold there is built from LVT buffers that later setup repair leaves alone.
+     - Sign-off ``slack`` of ``trg_fast`` in modes func and shift at SS, TT and FF in the record run of 5dce2c8: the chain starts are the worst class at +11.8 ps (func, SS), hold +10.1 ps at FF. The class table of runs/fast_grade.rst.
+   * - 12
+     - IR checked with the 1.1 GHz SRAM power. The SRAMs are written every cycle, so their power follows the clock, and the unit's own drop would exceed its 1% share.
+     - serious
+     - 6.4 mW per SRAM, and M9 straps at half the pitch of release 1.0 under the same feed rows, in every level (Specification, sections Power grid and Speed grade).
+     - Sign-off ``ir`` of ``trg_fast`` with 6.4 mW per SRAM in the record run of 5dce2c8: 0.97% on ``VDD`` with the denser straps, against 1.31% with the straps of 1.0 on a routed trial.
+   * - 13
+     - Core reset indication too short. 16 core cycles last 11.4 ns at 0.714 ns, less than a ring cycle, two synchronizer stages and the crossing bound (12.7 ns).
+     - serious
+     - 21 core cycles, 15.0 ns at 0.714 ns (Ring crossing, section Resets), in ``trg`` and ``trg_eco`` too.
+     - ``make sim-stretch`` and ``make sim-stretch-1-0``: one- and two-cycle core resets at every core edge around a request in flight, eight clock phases, the crossing's first stages resolved either way. 21 cycles pass at 0.714 and 0.909 ns. The 16 cycles of 1.0 did not fail in any run, which reasoning explains (one ring cycle plus the window, 4.7 ns, suffices), and copies with 6 and 2 cycles fail. ``+test=core_reset`` at 0.714 ns passes.
+   * - 14
+     - Class estimates too kind. Taken from ``trg`` rather than the updated kit, without the 30 ps uncertainty, and without the level-advance loop.
+     - serious
+     - Classes counted on the grade's own placed timing at 0.714 ns on the updated kit, budgets less the uncertainty, and the level-advance loop reported as a class of its own.
+     - The run record of the first placed timing at 0.714 ns, with every failing endpoint counted by class (runs/fast_grade.rst).
+   * - 15
+     - Utilization above 56% in the fixed outline.
+     - minor
+     - Reported beside the 56% of the floorplan of ``trg``, with global route required to end without overflow.
+     - The floorplan check of ``trg_fast``: 57.5% at the floorplan, 64.7% routed. The global route leaves no gcell edge over its capacity and 12 edges one track into the router's 25% reserve, and the detailed route no violation.
+   * - 16
+     - The outline goal limits area only, so another aspect ratio or pin order would pass.
+     - minor
+     - A [frozen] table against the layout of ``trg`` holds the outline, pins and pin order, and the project's check the SRAM placement.
+     - Sign-off ``frozen`` of ``trg_fast`` (0 changes in pins, pin order and outline) and ``make check-fast`` (SRAMs and die as in ``trg``, no banned cell).

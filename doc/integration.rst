@@ -152,12 +152,10 @@ Both clocks and both resets enter at the centre of the north edge. Each clock
 has its own tree inside the unit. The chip balances its own registers on the
 unit's taps, ``trig_out`` and ring links against the mean insertion delay
 below, because the port budgets count from that mean. The figures come from
-``make clock-report`` in the release run of commit b2699e1, on the routed
+``make clock-report`` in the record run of commit bfa626f, on the routed
 layout with extracted parasitics, one corner a session, over the registers
-clocked on the rising edge. The ECO's tree gives the same insertion within
-0.4 ps, with its port registers within 20.9, 12.3 and 8.3 ps of the mean at
-SS, TT and FF. Port registers are those that a port
-reaches or is driven from.
+clocked on the rising edge. Port registers are those that a port reaches or
+is driven from. The speed grade has its own tree (section Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +167,36 @@ reaches or is driven from.
      - port registers within
    * - ``core_clk``
      - SS
-     - 263.9 ps
-     - 252.1 to 295.1 ps
-     - 25.0 ps of the mean
+     - 256.8 ps
+     - 245.3 to 285.3 ps
+     - 13.4 ps of the mean
    * - ``core_clk``
      - TT
-     - 195.2 ps
-     - 188.3 to 216.4 ps
-     - 13.3 ps
+     - 188.6 ps
+     - 179.5 to 209.6 ps
+     - 9.1 ps
    * - ``core_clk``
      - FF
-     - 156.8 ps
-     - 148.6 to 176.4 ps
-     - 8.2 ps
+     - 150.5 ps
+     - 141.5 to 168.1 ps
+     - 7.5 ps
    * - ``ring_clk``
      - SS
-     - 74.4 ps
-     - 73.7 to 75.1 ps
-     - 0.6 ps
+     - 78.1 ps
+     - 77.5 to 78.8 ps
+     - 0.7 ps
    * - ``ring_clk``
      - TT
-     - 54.2 ps
-     - 53.4 to 54.8 ps
-     - 0.5 ps
+     - 56.2 ps
+     - 55.4 to 56.9 ps
+     - 0.7 ps
    * - ``ring_clk``
      - FF
-     - 42.8 ps
-     - 42.0 to 43.4 ps
-     - 0.5 ps
+     - 44.1 ps
+     - 43.3 to 44.9 ps
+     - 0.8 ps
 
-The core tree has 9,104 registers on the rising edge, 2,318 of them port
+The core tree has 9,104 registers on the rising edge, 2,316 of them port
 registers, and the ring tree 171, with 89 port registers. The SRAMs hang on
 the core tree and are not counted here.
 
@@ -208,7 +206,7 @@ reset shorter than two core cycles may be missed as a whole.
 A reset of the core domain alone disarms the unit and clears the sequencer,
 the stages' pointers and entry counts and every core register, and
 ``trig_out`` stays low. The SRAM contents stay in place but count as empty.
-During the reset and for at least 16 core cycles after it, the ring node
+During the reset and for 21 core cycles after it, the ring node
 answers every request for the unit with ``NOT_READY`` and forwards all other
 frames, so the rest of the ring works on. The chip must then write the unit's
 configuration again before arming it.
@@ -275,25 +273,26 @@ Power
 
 Signals use M1 to M7. M8 and M9 carry only the unit's supply, and the supply
 pins ``VDD`` and ``VSS`` are the unit's M9 straps. They are 1.6 um wide, run
-from the north to the south edge over the whole core, and repeat every 10.8 um
-for each net, with the two nets 5.4 um apart (the first ``VSS`` strap at
-x = 7.56 um and the first ``VDD`` strap at x = 12.96 um). Below them an M8
-mesh, M6 and M5 straps and the M1 rails reach every cell and SRAM.
+from the north to the south edge over the whole core, and repeat every 5.4 um
+for each net, with the two nets 2.7 um apart (the first ``VSS`` strap at
+x = 7.56 um and the first ``VDD`` strap at x = 10.26 um), in every level.
+Release 1.0 had them every 10.8 um. Below them an M8 mesh, M6 and M5 straps
+and the M1 rails reach every cell and SRAM.
 
 The chip grid lands on the M9 straps from horizontal straps on the Pad layer.
 The unit's IR analysis assumes four feed rows, at y = 16, 48, 80 and 112 um
 from the south edge, each crossing every M9 strap of both nets, so that each
-rail is fed at 4 x 18 points at most 32 um apart. The chip grid must place its
+rail is fed at 4 x 35 or 36 points at most 32 um apart. The chip grid must place its
 Pad straps of both nets over these rows, or closer together, and join every
 M9 strap that they cross. Fewer landings raise the unit's drop quickly. With
-the rows 64 um apart the M9 step alone would drop about 1.2% (Specification,
+the rows 64 um apart the M9 step alone would drop about 0.6% (Specification,
 section Power grid).
 
 The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
 from its bumps to the landings. With the four feed rows the unit's own drop is
-0.99% on ``VDD`` and 0.59% on ``VSS`` at the typical corner, for the sustained
-workload's power of 58.9 mW (release run of commit b2699e1). Of that power,
+0.64% on ``VDD`` and 0.41% on ``VSS`` at the typical corner, for the sustained
+workload's power of 59.1 mW (record run of commit bfa626f). Of that power,
 41.1 mW is the SRAMs', from the estimate of 5 mW for each. The chip should
 budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for which the grid was
 sized.
@@ -311,7 +310,8 @@ figures rest on it and are estimates:
   which is timed from the typical view with a 10% derate in place of the 5%
   used elsewhere,
 * the minimum period of the timing models, where it is set by an SRAM path,
-* 40 mW of the unit's power, and so the IR drop and the current per rail.
+* 40 mW of the unit's power (51 mW in the speed grade), and so the IR drop and
+  the current per rail.
 
 The port budgets, the timing models' port arcs and the clock insertion delays
 do not pass through an SRAM and are not estimates.
@@ -320,14 +320,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/trg/views``,
-and ``make eco-views`` writes those of the kit-update ECO into
-``build/trg_eco/views``. Both take the routed database, its DEF and parasitics
-and the merged GDS as they stand, so make rebuilds them first only when their
-sources have changed. Each target takes about four minutes, most of it in the
-check of the constraint views. ``make release`` runs both after the sign-off
-of both levels. The views of release 1.0 and the figures below come from its
-release run, of commit b2699e1 (README, section Release 1.0, and
-runs/release_1_0.rst).
+``make eco-views`` those of the kit-update ECO into ``build/trg_eco/views``,
+and ``make fast-views`` those of the speed grade into
+``build/trg_fast/views``. Each takes the routed database, its DEF and
+parasitics and the merged GDS as they stand, so make rebuilds them first only
+when their sources have changed. Each target takes about ten minutes, most of
+it in writing and checking the constraint views. ``make release`` runs all
+three after the sign-off of the three levels. The figures below come from the
+views of the layouts that the record runs of bfa626f (``trg`` and
+``trg_eco``) and 5dce2c8 (``trg_fast``) signed off.
 
 .. list-table::
    :header-rows: 1
@@ -384,10 +385,12 @@ and the clock ports keep their driving cell.
 
 An input figure is the budget plus the reference register's late arrival for
 ``-max`` and its early arrival for ``-min``. An output figure is the budget
-less the early arrival for ``-max`` and less the late arrival for ``-min``.
-The pessimism of the clock path that the port's register shares with the
-reference register is removed from each output figure, as the flow's timer
-does, so the output ports carry figures of their own.
+less the late arrival for ``-max`` and less the early arrival for ``-min``,
+which is how OpenSTA reads an output budget against a reference pin. The views
+are written in OpenROAD from the routed DEF and its parasitics, because the
+chip reads them in OpenSTA and the flow's timer gives some compound cells more
+delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing path,
+58.2 against 52.8 ps).
 
 .. list-table:: Reference arrival in ps, early and late
    :header-rows: 1
@@ -397,30 +400,41 @@ does, so the output ports carry figures of their own.
      - ``ring_clk``, frozen
      - ``core_clk``, ECO
      - ``ring_clk``, ECO
+     - ``core_clk``, speed grade
+     - ``ring_clk``, speed grade
    * - slow
-     - 243.469, 284.424
-     - 67.281, 81.514
-     - 244.018, 283.779
-     - 67.276, 81.499
+     - 237.318, 276.311
+     - 70.801, 85.388
+     - 234.820, 279.229
+     - 70.430, 85.016
+     - 241.745, 281.060
+     - 75.028, 89.927
    * - typical
-     - 179.190, 211.259
-     - 49.257, 59.099
-     - 180.378, 209.756
-     - 49.168, 59.115
+     - 173.069, 204.188
+     - 51.142, 61.171
+     - 173.635, 203.841
+     - 50.920, 60.794
+     - 178.686, 208.834
+     - 53.999, 64.346
    * - fast
-     - 145.182, 168.334
-     - 39.094, 46.498
-     - 144.973, 168.115
-     - 39.027, 46.497
+     - 138.672, 162.342
+     - 40.387, 47.871
+     - 138.576, 162.584
+     - 40.116, 47.578
+     - 143.556, 167.097
+     - 42.588, 50.370
 
-Both targets fail unless each constraint view gives the routed database's
+The targets fail unless each constraint view gives the routed database's
 worst setup and hold slack within 1 ps, and every port except the clocks its
 own slack within 1 ps. The view is read in OpenSTA with only the netlist, the
 parasitics of its corner, the kit's libraries of that corner and the SRAM's
-library. For the ECO these are the reduced libraries. The database is read
-with the project's constraints as the flow reads them on the routed tree.
+library. For the ECO and the speed grade these are the reduced libraries. The
+database is read in OpenROAD from the routed DEF and its parasitics, with the
+project's constraints as the flow reads them on the routed tree. Every view
+of the three levels gave the database's worst setup and hold slack exactly
+and every port within 0.001 ps.
 
-.. list-table:: Worst slack in ps, routed database and constraint view
+.. list-table:: Worst slack in ps of the routed database, which each view gives exactly
    :header-rows: 1
 
    * - mode
@@ -429,50 +443,66 @@ with the project's constraints as the flow reads them on the routed tree.
      - hold, frozen
      - setup, ECO
      - hold, ECO
+     - setup, speed grade
+     - hold, speed grade
    * - func
      - slow
-     - 144.43, 144.40
-     - 16.34, 16.30
-     - 136.09, 136.04
-     - 16.57, 16.51
+     - 155.02
+     - 32.77
+     - 142.58
+     - 33.94
+     - 13.85
+     - 38.41
    * - func
      - typical
-     - 253.62, 253.76
-     - 12.95, 13.07
-     - 247.85, 247.76
-     - 11.65, 11.82
+     - 255.37
+     - 20.33
+     - 245.40
+     - 21.96
+     - 82.15
+     - 19.35
    * - func
      - fast
-     - 299.75, 299.72
-     - 7.39, 7.44
-     - 291.16, 291.12
-     - 7.16, 7.22
+     - 299.08
+     - 9.92
+     - 294.97
+     - 13.02
+     - 119.16
+     - 9.96
    * - shift
      - slow
-     - 600.61, 600.64
-     - 16.34, 16.30
-     - 601.22, 601.22
-     - 16.57, 16.51
+     - 635.71
+     - 32.77
+     - 625.65
+     - 33.94
+     - 418.92
+     - 36.92
    * - shift
      - typical
-     - 699.44, 699.43
-     - 12.95, 13.07
-     - 698.29, 698.29
-     - 11.65, 11.82
+     - 726.16
+     - 20.33
+     - 725.65
+     - 21.96
+     - 522.94
+     - 19.35
    * - shift
      - fast
-     - 753.27, 753.25
-     - 7.39, 7.44
-     - 753.43, 753.41
-     - 7.16, 7.22
+     - 771.56
+     - 9.92
+     - 773.38
+     - 13.02
+     - 579.60
+     - 9.96
 
-No port differs by more than 0.31 ps. ``make test-check-sdc-views`` shows
-the check failing on a copy of ``trg_func_slow.sdc`` whose tap budget is 5 ps
-later. These figures follow the flow's timer, which the views reproduce. The
-sign-off command counts an output budget from the late arrival of its own
-reference register for ``-max`` and removes no shared clock path, so its worst
-setup slack of mode ``func`` at SS is about 25 ps higher than the figure
-above, and the views are the stricter of the two.
+``make test-check-sdc-views`` shows the check failing on a copy of
+``trg_func_slow.sdc`` whose tap budget is 5 ps later, for each level. The
+views were first written in the flow's timer, which gives some compound cells
+more delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing
+path, 58.2 against 52.8 ps). The views of mode ``shift``, whose worst paths are
+such crossings, then missed the database by 1.8 to 8.0 ps, so they are now
+written in OpenROAD. These figures differ from the sign-off command's by its
+own extraction (setup of mode ``func`` at SS: 156.9 ps for the frozen design
+and 11.8 ps for the speed grade).
 
 The targets also fail unless the abstract agrees with the routed DEF in size
 and in the name, direction, layer and shape of every pin, every signal pin
@@ -498,3 +528,77 @@ further east.
 The SRAM macro has only a typical timing view and is timed with a 10% derate.
 Every figure in the timing models that rests on it is an estimate (section
 Estimates).
+
+Speed grade views
+^^^^^^^^^^^^^^^^^
+
+``make fast-views`` writes the speed grade's views, with Liberty from the
+reduced libraries at SS, TT and FF, and compares its abstract and pin order
+with those of the frozen design by the ECO's comparison. The three levels
+agree in all of it, supply pins included, so the chip takes the grade's views
+in place of those of ``trg`` without a change to its floorplan or wiring.
+``make test-compare-fast-views`` shows the comparison failing on a copy of the
+grade's abstract with ``trig_out`` one M5 track further east.
+
+Speed grade
+-----------
+
+``trg_fast`` takes the place of ``trg`` in the chip's faster pipes. It has the
+same outline (200.016 x 127.440 um), pins, pin order and SRAM placement, the
+same ports, modes and latency (6 + d cycles), and ``core_clk`` at 1.4 GHz
+(0.714 ns) in mode ``func``. The ring clock stays at 250 MHz and both clocks
+at 100 MHz in shift. The port budgets are the same in time as for ``trg``, so
+the chip's wiring to the unit does not change. The core reset indication to
+the ring lasts 21 core cycles in every level (Ring crossing, section Resets),
+so a request 10 ring cycles after ``core_rst_n`` is first sampled high is
+answered normally at both clocks.
+
+.. list-table:: Clock insertion of the speed grade, record run of 5dce2c8
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion
+     - spread over all registers
+     - port registers within
+   * - ``core_clk``
+     - SS
+     - 261.4 ps
+     - 249.4 to 288.4 ps
+     - 11.2 ps of the mean
+   * - ``core_clk``
+     - TT
+     - 193.7 ps
+     - 185.5 to 212.5 ps
+     - 8.3 ps
+   * - ``core_clk``
+     - FF
+     - 155.4 ps
+     - 147.6 to 170.6 ps
+     - 7.7 ps
+   * - ``ring_clk``
+     - SS
+     - 82.5 ps
+     - 81.8 to 83.3 ps
+     - 0.7 ps
+   * - ``ring_clk``
+     - TT
+     - 59.1 ps
+     - 58.5 to 59.9 ps
+     - 0.6 ps
+   * - ``ring_clk``
+     - FF
+     - 46.5 ps
+     - 45.8 to 47.3 ps
+     - 0.7 ps
+
+The bound on the port registers is 35.7 ps, 5% of the period. The grade's
+clock gates are LVT, so its gated and free branches scale alike between
+corners.
+
+The grade draws 75.0 mW on the sustained workload at TT, of which 52.3 mW are
+the SRAMs' at the estimate of 6.4 mW each, and the chip should budget it at
+1.27 times the figure of ``trg``. Its grid and supply pins are those of
+``trg``, and with the same four feed rows the unit's own drop is 0.97% on
+``VDD`` and 0.58% on ``VSS``, within its 1% share. With the straps of release
+1.0, every 10.8 um, it was 1.31% on ``VDD``.

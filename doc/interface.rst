@@ -444,7 +444,7 @@ synchronously, and the SRAM contents are never cleared.
 A reset of the core domain alone disarms the unit and clears the sequencer,
 the stages' pointers and entry counts, and every register. The SRAM contents
 stay in place but count as empty (``entries`` is 0). While it lasts, and for
-at least 16 core cycles after it ends, the ring node answers every request
+at least 21 core cycles after it ends, the ring node answers every request
 addressed to the unit with ``NOT_READY`` and goes on forwarding other frames.
 ``trig_out`` is low. A request whose header is on ``ring_in`` 10 or more ring
 cycles after ``core_rst_n`` is first sampled high is never answered

@@ -120,8 +120,8 @@ synchronizer, stretched so that it cannot be missed:
      - stretch
      - set
    * - ``u_bridge.core_not_ready``
-     - 16 core cycles
-     - from the core edge after ``core_reset`` rises until 16 core cycles
+     - 21 core cycles
+     - from the core edge after ``core_reset`` rises until 21 core cycles
        after it falls, by ``u_bridge.stretch_count``
    * - ``ring_clear``
      - 8 ring cycles
@@ -149,21 +149,36 @@ change that arrives after it is ignored.
 only, never by the core reset. A toggle that moved back on a core reset could
 reach the ring before ``core_not_ready`` does, and would look like a result.
 
-A 16-cycle stretch is long enough for the ring to see it in every case. A
-request toggle that the bridge ignored because it moved during the
-indication must be answered by the ring, and the indication lasts at least 17
-core cycles (15.5 ns), which covers the two ring edges at which the ring can
-sample it after it moved the toggle.
+The stretch is sized for the fastest core clock that the unit supports,
+0.714 ns. After a one-cycle core reset ``core_not_ready`` is high for 21 core
+cycles, 15.0 ns at 0.714 ns and 19.1 ns at 0.909 ns. A request toggle that the
+bridge ignored because it moved during the indication must be answered by the
+ring, so the indication must reach the ring's synchronizer while the ring holds
+that request. 21 cycles cover a ring cycle, the two synchronizer stages and the
+crossing bound at 0.714 ns (4 + 8 + 0.714 = 12.7 ns). The 16 cycles of release
+1.0 gave 11.4 ns at 0.714 ns, short of that bound.
+
+The bound is the safe one, not the least that works. The ring acts on the
+indication at every ring edge while it holds the request, and the synchronizer
+delays the indication without shortening it, so one ring cycle plus the
+crossing window (4.7 ns) is enough for one clean sample. The reset stretch
+bench (``tb/trg_reset_stretch_tb.sv``) places one- and two-cycle core resets
+at every core edge around a request in flight, in eight phases of the two
+clocks, and resolves the first stages of the three synchronizers to either
+value inside the crossing window. The release 1.0 stretch passed it at
+0.714 ns in both simulators, and copies with 6 and 2 cycles failed, which
+agrees with that reasoning. The longer stretch keeps the margin that 1.0 had at
+0.909 ns.
 
 After ``core_rst_n`` is first sampled high on core edge ``c0``,
-``core_reset`` falls one core cycle later and ``core_not_ready`` 16 core
-cycles after that, 15.5 ns after ``c0``. With 0.9 ns on the crossing path and
-one ring edge lost to metastability, the first stage of ``u_not_ready_sync``
-holds 0 from 20.4 ns after ``c0`` at the latest. A request header on
-``ring_in`` in a ring cycle that starts after that point is never answered
-``NOT_READY``. This is about 5 ring cycles against the interface
-specification's 10 (section Resets), a margin of 19.6 ns. Simulation with a
-random delay of 0 to 0.91 ns on each synchronized bit gave at most 16.3 ns.
+``core_reset`` falls one core cycle later and ``core_not_ready`` 21 core
+cycles after that, 20.0 ns after ``c0`` at 0.909 ns. With 0.9 ns on the
+crossing path and one ring edge lost to metastability, the first stage of
+``u_not_ready_sync`` holds 0 from 24.9 ns after ``c0`` at the latest. A
+request header on ``ring_in`` in a ring cycle that starts after that point is
+never answered ``NOT_READY``. This is about 6 ring cycles against the
+interface specification's 10 (section Resets), a margin of 15.1 ns. At
+0.714 ns the point lies 20.4 ns after ``c0``.
 
 Ring reset alone
 ^^^^^^^^^^^^^^^^

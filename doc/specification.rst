@@ -226,7 +226,7 @@ Clocks, resets and modes
      - mode shift
    * - core
      - ``core_clk``
-     - 0.909 ns (1.1 GHz)
+     - 0.909 ns (1.1 GHz), 0.714 ns (1.4 GHz) in the speed grade
      - 10 ns
    * - ring
      - ``ring_clk``
@@ -251,12 +251,14 @@ empty. The SRAM clock gate is open during the reset, so the wrapper holds the
 macro's chip and write enables low while the core reset is asserted. While the
 reset lasts, taps are ignored, ``trig_out`` is low and the ring node answers
 requests for this unit with ``NOT_READY`` while it keeps forwarding other
-frames. The core's reset indication to the ring domain is stretched to at least
-16 core cycles after the reset ends, because a core reset can be shorter than
-one ring cycle and the ring's synchronizer would miss it. The stretch must also
-stay under about 24 core cycles, so that a request that arrives 10 ring cycles
-after the reset pin is first sampled high is never refused (Interface, section
-Resets). A core reset shorter than two core cycles may be missed as a whole,
+frames. The core's reset indication to the ring domain is stretched to 21 core
+cycles after the reset ends, because a core reset can be shorter than one ring
+cycle and the ring's synchronizer would miss it. At the fastest core clock the
+unit supports (0.714 ns) that is 15.0 ns, which covers a ring cycle, the two
+synchronizer stages and the crossing bound (Ring crossing, section Resets).
+The stretch must also stay under about 24 core cycles at 0.909 ns, so that a
+request that arrives 10 ring cycles after the reset pin is first sampled high
+is never refused (Interface, section Resets). A core reset shorter than two core cycles may be missed as a whole,
 because the core's synchronizer can sample it during a transition. It is then
 missed by both domains, since the ring sees only the core's synchronized reset.
 
@@ -452,7 +454,7 @@ and the drops of the levels add.
      - horizontal, midway between the M6 straps, joined at every M9 crossing of its own net
    * - M9
      - 1.6 um
-     - 10.8 um
+     - 5.4 um
      - vertical, the unit's supply pins, fed from Pad straps at most 32 um apart
 
 The two nets alternate, so a strap of the other net lies half a pitch away. M8
@@ -480,26 +482,30 @@ above are these.
    * - M5 to M6 vias (at least 12 cuts)
      - 0.26
      - 0.17
-   * - M6 between M9 straps 10.8 um apart
-     - 0.62
-     - 0.41
-   * - stacked vias from M6 to M9 (5 x 5 cuts a level, about 0.9 ohm a stack)
-     - 0.60
-     - 0.39
+   * - M6 between M9 straps 5.4 um apart
+     - 0.16
+     - 0.10
+   * - stacked vias from M6 to M9 (5 x 5 cuts a level, about 0.9 ohm a stack, two for each M6 strap and 10.8 um)
+     - 0.30
+     - 0.20
    * - M9 between Pad crossings 32 um apart
-     - 1.95
-     - 1.28
+     - 0.98
+     - 0.64
    * - total
-     - 4.2 (0.67%)
-     - 3.3 (0.52%)
+     - 2.5 (0.39%)
+     - 2.2 (0.34%)
 
-The worst point uses 4.2 mV of the unit's 6.3 mV. The remaining 2.1 mV is kept
-for current that is less even than assumed, chiefly in the dense tap band and
-in the SRAMs, whose 5 mW is a flat estimate. The M9 step sets the landing
-distance. With the Pad crossings 64 um apart it alone would drop 7.8 mV, and
-fed only at the unit's north and south edges 31 mV, so the chip must land
-across the unit at most 32 um apart on each rail. M5 takes about 12% of its
-tracks and M6 about 11%. M9 and M8 are each 30% covered.
+The worst point uses 2.5 mV of the unit's 6.3 mV. The rest is kept for current
+that is less even than assumed, chiefly in the dense tap band, at the die's
+edges, which the straps feed from one side only, and in the SRAMs, whose 5 mW
+is a flat estimate. Release 1.0 had the M9 straps at 10.8 um, which doubled
+the M9 terms and quadrupled the M6 term (4.2 mV at the worst point), and
+measured 0.99% on the workload, worst along the west edge. At 5.4 um the measured drop is about
+0.64%. The M9 step sets the landing distance. With the Pad crossings 64 um
+apart it alone would drop 3.9 mV, and fed only at the unit's north and south
+edges 16 mV, so the chip must land across the unit at most 32 um apart on each
+rail. M5 takes about 12% of its tracks and M6 about 11%. M9 is 59% covered and
+M8 30%.
 
 Sizes and margins
 -----------------
@@ -539,8 +545,8 @@ Sizes and margins
      - 36 registers between a tap and the sequencer at ``d = 31``
      - 36 cycles after arming
    * - reset stretch
-     - at least one ring cycle plus two synchronizer stages, and short enough for the 10 ring-cycle bound of Interface, section Resets
-     - 16 to about 24 core cycles
+     - at least one ring cycle, two synchronizer stages and the crossing bound (12.7 ns) at 0.714 ns, and short enough for the 10 ring-cycle bound of Interface, section Resets, at 0.909 ns
+     - 21 core cycles (15.0 ns at 0.714 ns, 19.1 ns at 0.909 ns)
    * - static IR drop
      - see Power grid
      - 1% in the unit, 2% above it
@@ -594,6 +600,93 @@ check shows that no banned instance remains and that the macros and the
 outline are as frozen. The frozen design keeps the setup and area margins
 given in Sizes and margins so that the ECO can absorb both.
 
+Speed grade
+-----------
+
+The speed grade ``trg_fast`` is the same RTL (``COMPARATORS`` = 3) with
+``core_clk`` at 0.714 ns (1.4 GHz) in mode ``func``, for the chip's faster
+pipes. The ring clock stays at 4 ns and shift at 10 ns, and the clocks, modes,
+ports and latency (6 + d cycles) are those of ``trg``. It is synthesized and
+laid out anew on the updated kit of the kit-update ECO, with no banned cell,
+in the outline of ``trg`` (200.016 x 127.440 um) with its pins, pin order and
+SRAM placement, so that it takes the place of ``trg`` in any pipe. One set of
+mode constraints serves every level, with the core period taken from the
+level.
+
+Budgets
+^^^^^^^
+
+The port budgets are wire across the pipe, so they stay the same in time, and
+the budgets inside the unit shrink by the 195 ps of the shorter period. Each
+is counted from the mean clock arrival and given less the 30 ps setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - path
+     - derivation
+     - inside the unit
+   * - tap or ``scan_in`` (mode func) to its register
+     - 714 ps less the 455 ps input delay and 30 ps uncertainty
+     - 229 ps
+   * - register to ``trig_out`` or ``scan_out`` (mode func)
+     - 714 ps less the 410 ps output delay and 30 ps uncertainty
+     - 274 ps
+   * - register to register, and the sequencer's level-advance loop
+     - 714 ps less 30 ps uncertainty, for clock to output, logic and setup
+     - 684 ps
+   * - crossings and reset inputs
+     - ``set_max_delay`` of one core period
+     - 714 ps
+
+The level-advance loop (the occurrence count, its compare with the level's
+prescale, the level and the trigger) is one cycle and gets no register. It is
+reported as a class of its own in every stage report, apart from the internal
+register paths.
+
+Each tap register stands beside its pin: the tap registers of a stage, with
+the gates that hold them in reset, are placed in a strip 12 um high along the
+south edge under the stage's column. Each scan chain starts and ends on the
+register nearest its scan port, held in a box of 2.16 x 2.16 um beside the
+port, or beside the SRAM in the way of it. Shift hold on a chain start takes
+delay from the 229 ps that the functional window leaves, so it is built from
+LVT buffers, whose delay grows about 2.0 times from the fast to the slow
+corner against 2.2 times for RVT, and later setup repair leaves them alone. The clock gates take the LVT of the
+tree's buffers, so that gated and free branches scale alike between corners.
+
+Threshold voltages
+^^^^^^^^^^^^^^^^^^
+
+At most 32% of the cells may be SLVT, as for every level. The grade is
+synthesized from RVT and LVT at 0.714 ns and repaired with both, and uses no
+SLVT.
+
+Reset stretch
+^^^^^^^^^^^^^
+
+The core reset indication to the ring domain is stretched to 21 core cycles,
+sized for 0.714 ns (Clocks, resets and modes, and Ring crossing, section
+Resets). ``trg`` and ``trg_eco`` take the same RTL.
+
+Power and grid
+^^^^^^^^^^^^^^
+
+The SRAMs are written every cycle, so their power follows the clock: 5 mW each
+at 1.1 GHz gives 6.4 mW at 1.4 GHz, and the whole unit draws about 1.27 times
+the power of ``trg``. With the grid of release 1.0, M9 straps every 10.8 um
+for each net, the unit's own drop rose in proportion, from 0.99% to 1.31%,
+above its 1% share. The M9 term of Straps carries the largest share, and the
+chip's feed rows stay where they are, so the M9 straps stand at 5.4 um for
+each net, twice as dense, at the same 1.6 um width. Each strap then carries
+half the current, and the M9 terms halve. The M9 straps are the unit's supply
+pins, and the chip's Pad straps cross all of them at the same rows. Every
+level takes this grid, so ``trg`` and ``trg_eco`` keep a margin as well and the
+three levels have the same supply pins. Sign-off's drop check of the grade
+uses 6.4 mW per SRAM and supply points where the four feed rows cross every
+M9 strap.
+
 RTL freeze
 ----------
 
@@ -601,7 +694,9 @@ The RTL is frozen from commit c768cc7, and the outline with it. From there
 the die of 200.016 x 127.440 um, at most 25,491 um2, is a target like the
 others. A change to ``rtl/`` after the freeze needs a reason from a sign-off
 or flow report, a review finding or a failing test, and its commit message
-names that reason.
+names that reason. The one change since, at 704d34d, stretches the core reset
+indication to 21 core cycles for the speed grade (Design review, section Speed
+grade, finding 13).
 
 Targets
 -------
@@ -630,5 +725,7 @@ Targets
      - 50,000 placed instances
    * - die area from the RTL freeze
      - at most 25,491 um2 (200.016 x 127.440 um)
-   * - banned cells after the kit-update ECO
+   * - banned cells after the kit-update ECO and in the speed grade
      - none
+   * - core clock of the speed grade ``trg_fast``
+     - 0.714 ns, in the outline, pins and SRAM placement of ``trg``

@@ -157,9 +157,9 @@ Testbench runs on the RTL only
 
 The sign-off command runs the eleven runs of the self-checking testbench
 (``tb/trg_tb.sv``, the plusargs in ``design.json``) on the RTL and on the
-netlists. Two more benches are run by the project on the RTL alone, in
-Verilator and in the simulator, because they are too long for gate level or
-need more than one unit.
+netlists. Three more benches are run by the project on the RTL alone, in
+Verilator and in the simulator, because they are too long for gate level,
+need more than one unit, or force registers of the RTL by name.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,19 @@ need more than one unit.
    * - ``sim-long``
      - ``+test=prescale_wrap`` of ``tb/trg_tb.sv``, 2^20 matches through a
        prescale of 0, about 2^20 core cycles
+   * - ``sim-stretch``
+     - ``tb/trg_reset_stretch_tb.sv``, one- and two-cycle core resets at
+       every core edge around a request in flight, at 0.714 ns and 0.909 ns,
+       with the first stages of the crossing's synchronizers resolved either
+       way (runs/bench_reset_stretch.rst); ``sim-stretch-1-0`` runs it at
+       0.714 ns on a copy with the stretch of release 1.0
 
 Both benches take their ring master's node checker, request matching and
 clocks from ``tb/trg_bench_pkg.sv`` and ``tb/trg_bench_clocks.sv``, so the
 single unit and each unit on the ring are checked by the same code against
 the reference model.
 
-``make sim`` runs the eleven runs and both of these in both simulators, and
-``make ci`` runs the two in the simulator. Each was seen to fail on copies of
+``make sim`` runs the eleven runs and the first two of these in both
+simulators, and ``make ci`` runs those two in the simulator. The speed grade's
+sign-off runs the eleven runs with ``+period_ns=0.714`` (``design_fast.json``). Each was seen to fail on copies of
 the RTL broken at the point that it checks (runs/bench_ring_prescale.rst).

@@ -310,9 +310,10 @@ No run made the 16-cycle stretch fail at 0.714 ns with the crossing bound as
 the window, and by the following reasoning none can. After a one-cycle reset
 ``core_not_ready`` rises one core cycle after ``core_rst_n`` is first sampled
 high and falls ``STRETCH_CYCLES`` cycles later, so it is high for 16 cycles
-(11.424 ns), and for 17 after a two-cycle reset. The comment in the bridge and
-Ring crossing, section Core reset alone, count one cycle more for a one-cycle
-reset than the bench measured.
+(11.424 ns), and for 17 after a two-cycle reset. Release 1.0's Ring crossing,
+section Resets, counted one cycle more for a one-cycle reset (17 cycles,
+15.5 ns at 0.909 ns) than the bench measured. The section now gives the
+measured count.
 
 The ring acts on the indication at every ring edge while it holds the
 request, issued or not, and the two synchronizer stages delay the indication
@@ -346,5 +347,4 @@ does not check that a result that reached the ring before ``core_not_ready``
 is sent as it is, only that no ``NOT_READY`` leaves before the pin is sampled
 low. Release 1.0's bridge was not run at 0.909 ns, the current RTL was not
 run with the wider windows, and no netlist was run. The bench is in neither
-``make sim-ci`` nor the sign-off bench runs. Ring crossing, section Resets,
-still gives the 16-cycle stretch.
+``make sim-ci`` nor the sign-off bench runs.

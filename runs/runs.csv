@@ -17,3 +17,11 @@ eco_first,bb49ea3,ECO sign-off (whole run),0,0,7.4,0,0,7539,48946
 release_1_0,b2699e1,release (both levels),0,0,8.2,0,0,7319,47084
 release_1_0_eco,b2699e1,ECO release,0,0,7.4,0,0,7539,48946
 record_1_0,b2699e1,sign-off with record (both levels),0,0,8.2,0,0,7319,47084
+fast_present,704d34d-dirty,sign-off slack of the flow of trg at 0.714 ns,-21.1,-28.2,,,,,
+fast_strips,704d34d-dirty,sign-off slack with tap strips and chain ends and lvt gates,-4.8,-4.8,,,,,
+fast_shift_lvt,704d34d-dirty,sign-off slack with lvt shift hold buffers,0,0,,,,,
+fast_grid,704d34d-dirty,sign-off slack with M9 at 5.4 um,-1.2,-1.2,,,,,
+record_fast,5dce2c8,sign-off with record (trg_fast),0,0,10.1,,0,7423,48944
+record_grid_old,5dce2c8,sign-off with record (trg and trg_eco before the M9 change),0,0,12.4,0,0,7336,47211
+record_grid,bfa626f,sign-off with record (trg with M9 at 5.4 um),0,0,9.4,0,0,7310,46969
+record_grid_eco,bfa626f,sign-off with record (trg_eco with M9 at 5.4 um),0,0,13.3,0,0,7526,48774

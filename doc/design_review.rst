@@ -189,7 +189,7 @@ Speed grade
 The plan's section on the speed grade at 1.4 GHz was reviewed against the
 budgets at 0.714 ns and the timing reports of release 1.0. The findings keep
 the review's numbers, and the runs named here are recorded in
-runs/fast_grade.rst and runs/bench_reset_stretch.rst.
+runs/fast_grade.rst, runs/bench_reset_stretch.rst and runs/release_1_1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +204,12 @@ runs/fast_grade.rst and runs/bench_reset_stretch.rst.
      - Chain starts left out. The worst sign-off path of 1.0 ran from ``scan_in[0]`` to the first register of chain 0, most of it shift hold buffers, and would miss at 0.714 ns.
      - serious
      - Chain starts are a class of their own. Each chain starts on the register nearest its ``scan_in``, held beside the port, and shift hold there is built from LVT buffers that later setup repair leaves alone.
-     - Sign-off ``slack`` of ``trg_fast`` in modes func and shift at SS, TT and FF in the record run of 5dce2c8: the chain starts are the worst class at +11.8 ps (func, SS), hold +10.1 ps at FF. The class table of runs/fast_grade.rst.
+     - Sign-off ``slack`` of ``trg_fast`` in modes func and shift at SS, TT and FF in the record run of 5dce2c8 and the release run of 3662e38: the chain starts are the worst class at +11.8 ps (func, SS), hold +10.1 ps at FF. The class table of runs/fast_grade.rst.
    * - 12
      - IR checked with the 1.1 GHz SRAM power. The SRAMs are written every cycle, so their power follows the clock, and the unit's own drop would exceed its 1% share.
      - serious
      - 6.4 mW per SRAM, and M9 straps at half the pitch of release 1.0 under the same feed rows, in every level (Specification, sections Power grid and Speed grade).
-     - Sign-off ``ir`` of ``trg_fast`` with 6.4 mW per SRAM in the record run of 5dce2c8: 0.97% on ``VDD`` with the denser straps, against 1.31% with the straps of 1.0 on a routed trial.
+     - Sign-off ``ir`` of ``trg_fast`` with 6.4 mW per SRAM in the record run of 5dce2c8 and the release run of 3662e38: 0.97% on ``VDD`` with the denser straps, against 1.31% with the straps of 1.0 on a routed trial.
    * - 13
      - Core reset indication too short. 16 core cycles last 11.4 ns at 0.714 ns, less than a ring cycle, two synchronizer stages and the crossing bound (12.7 ns).
      - serious

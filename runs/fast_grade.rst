@@ -240,8 +240,18 @@ fails ``same_address``, with ``no response overtook another``, because with
 the 8-cycle answer unit 1 takes the gap that unit 0 leaves and no response
 overtakes another. Interface, section Node behaviour, leaves the order free.
 It also fails ``core_resets`` with ``ring cycles 317 and 318 are not free for
-a timed frame`` and ends on its watchdog, with either stretch. That failure is
-the bench's own scheduling of its timed frames and was not traced further.
+a timed frame`` and ends on its watchdog, with either stretch. The cause is
+the bench's own scheduling. After a core reset it places two timed reads, the
+first in the first ring cycle sampled at least 2 core periods after the reset
+is sampled high, and the second in the last ring cycle sampled within 18 core
+periods of it. At 0.714 ns these 16 core periods are 11.4 ns, less than three
+ring cycles, so at some phases the two reads fall in adjacent ring cycles.
+For unit 2 they were due at the unit in ring cycles 323 and 324, so the
+master's two-word frames for them, from cycles 316 and 317, overlap. The
+bench then stops placing frames, and the run ends on its watchdog. At
+0.909 ns they fell three cycles apart for each unit (334 and 337 for unit 2),
+and the run passes. A copy of the bench that only prints these cycles showed
+this. The failure arises in the bench before either frame reaches the unit.
 ``+test=core_reset`` of the testbench passes at 0.714 ns.
 
 What failed or went unchecked

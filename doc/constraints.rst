@@ -226,6 +226,5 @@ The early sign-off run (lock, sdc, constrained and exceptions in both modes, at
 every corner) passes on the synthesized netlist and on the placed design with
 its scan chains stitched. It judges neither slack nor the reference pins,
 which only the whole run sees. The crossing entries are judged only by the
-``crossings`` check of the whole run, which has not been run yet, so they rest
-on the register names of the synthesized netlist and on a trace of its paths
-between the two clocks.
+``crossings`` check of the whole run, on the routed netlist. It passed on all
+three levels in the release run of commit 3662e38 (7 of 7 items on each).

@@ -366,10 +366,13 @@ Each timing model is written in a session that has its corner alone loaded,
 because with several corners loaded the fast model can take the slow
 clock-to-output and hide hold misses at the chip level. The models are written
 with ``::timing_view`` set to 1, which leaves the clock ports without a
-driving cell, so that no arc includes a driver's delay. They leave out the
-exceptions between the two clocks, which start and end at registers inside
-the unit. Mode ``shift`` has no model and is timed from the netlist, the
-parasitics and its constraint views.
+driving cell, so that no arc includes a driver's delay. The data inputs keep
+theirs, which does not change the models: the three models of ``trg`` written
+on the layout of release 1.1 with no driving cell on any input were identical
+to the released ones, byte for byte. The models leave out the exceptions
+between the two clocks, which start and end at registers inside the unit. Mode
+``shift`` has no model and is timed from the netlist, the parasitics and its
+constraint views.
 
 Constraint views
 ^^^^^^^^^^^^^^^^

@@ -451,8 +451,10 @@ package trg_bench_pkg;
       word = history[(cycle + RING_HISTORY - 2) % RING_HISTORY];
       next = history[(cycle + RING_HISTORY - 1) % RING_HISTORY];
 
-      // ring reset: two words may still leave as usual, then the output stays idle
-      if (in_ring_reset(cycle) && (cycle >= ring_reset_low_cycle + 2 || out.valid !== 1'b1)) begin
+      // ring reset: the two words already in the output stages leave as usual and are judged below, idle or
+      // not, in the first two cycles after the pin is sampled low. From the third cycle the output stays idle,
+      // a frame whose data word would have left then is recorded as cut, and every record is dropped.
+      if (in_ring_reset(cycle) && cycle >= ring_reset_low_cycle + 2) begin
         if (out.valid !== 1'b0) fail("ring_out_valid high during a ring reset");
         if (second_word == SEND_FORWARD_DATA || second_word == SEND_RESPONSE_DATA || second_word == SEND_IMMEDIATE_DATA) begin
           cut_headers.push_back(second_header);

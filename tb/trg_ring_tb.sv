@@ -533,16 +533,21 @@ module trg_ring_tb;
       end
     end
 
-    // reads in bursts, in both unit orders, with frames for no unit between and behind them
+    // reads in bursts, in both unit orders, with frames for no unit between and behind them. In rounds 0 to 5
+    // whether one response overtakes another turns on the answer taking 8 or 9 ring cycles, which the core
+    // period decides. Rounds 6 and 7 send the four reads back to back and a train of 24 busy ring cycles behind
+    // them: every idle slot that a taken read leaves reaches the units further on before their answers can be
+    // ready, so units 0 to 2 wait for the end of the train, where the upstream unit takes the first gap. In
+    // round 7, sent 3 2 1 0, unit 0 then overtakes units 1 and 2 at any answer time of 8 ring cycles or more.
     overtaken = 0;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       foreach (addresses[a]) begin
         sent = "";
         for (int i = 0; i < UNITS; i++) begin
           unit = (round % 2 == 0) ? i : UNITS - 1 - i;
           sent = {sent, $sformatf("%0d", unit)};
           requests[unit] = make_request(unit, OPCODE_READ, addresses[a], 0);
-          repeat (round / 2) queue_filler();
+          if (round < 6) repeat (round / 2) queue_filler();
         end
         if (round >= 4) repeat (12) queue_filler();
         for (int u = 0; u < UNITS; u++) wait_request(requests[u]);
@@ -550,7 +555,7 @@ module trg_ring_tb;
           expect_response(requests[u], STATUS_OK);
           log.expect_equal($sformatf("0x%h read from unit %0d", addresses[a], u), requests[u].result, values[a][u]);
         end
-        order = {"sent ", sent, ", came back ", arrival_order(requests)};
+        order = {$sformatf("round %0d: sent ", round), sent, ", came back ", arrival_order(requests)};
         orders[order] = orders.exists(order) ? orders[order] + 1 : 1;
         if (arrival_order(requests) != sent) overtaken++;
       end

@@ -585,9 +585,14 @@ module trg_ring_tb;
   endfunction
 
   // the pin of one unit rises so that the edge E first samples it high, and the core leaves reset on E + 2.
-  // Requests reach the node in the first ring cycle after that, in the last ring cycle within 16 core cycles
-  // of it, and 10 ring cycles after E.
-  task automatic release_core(int unit);
+  // The two timed reads probe the ends of the window in which NOT_READY is certain: the first ring cycle whose
+  // header is sampled at least 2 core cycles after E, as the core leaves reset and its 21-cycle stretch starts,
+  // and the last ring cycle sampled within 18 core cycles of E, as the stretch ends. Both are counted in ring
+  // cycles, and a two-word frame needs two of them, so a read is placed only where its frame cannot meet
+  // another: when the window spans fewer than three ring cycles (at 0.714 ns it may span two), this reset
+  // probes the start alone and says so, and the caller probes the end in a second reset. A third read is
+  // placed at least 10 ring cycles after E, where the unit must answer.
+  task automatic release_core(int unit, logic probe_start, logic probe_end, output logic end_probed);
     master_request first;
     master_request last;
     master_request ready;
@@ -604,12 +609,18 @@ module trg_ring_tb;
     while (log.ring_sample_time(first_cycle) < sampled_high + 2 * log.core_period - MARGIN) first_cycle++;
     last_cycle = first_cycle;
     while (log.ring_sample_time(last_cycle + 1) <= sampled_high + 18 * log.core_period + MARGIN) last_cycle++;
-    ready_cycle = last_cycle;
+    ready_cycle = last_cycle + 2;
     while (log.ring_sample_time(ready_cycle) - RING_PERIOD < sampled_high + 10 * RING_PERIOD - MARGIN) ready_cycle++;
+    end_probed = probe_end && (!probe_start || last_cycle >= first_cycle + 2);
     core_plan.push_back('{unit, release_edge - 1, 1'b1});
-    first = place_request(first_cycle - arrival_cycles(unit), unit, OPCODE_READ, ADDR_SEQUENCE, 0);
-    last = place_request(last_cycle - arrival_cycles(unit), unit, OPCODE_READ, ADDR_STATUS, 0);
+    first = null;
+    last = null;
+    if (probe_start) first = place_request(first_cycle - arrival_cycles(unit), unit, OPCODE_READ, ADDR_SEQUENCE, 0);
+    if (end_probed) last = place_request(last_cycle - arrival_cycles(unit), unit, OPCODE_READ, ADDR_STATUS, 0);
     ready = place_request(ready_cycle - arrival_cycles(unit), unit, OPCODE_READ, ADDR_POST_TRIGGER, 0);
+    $display("core reset of unit %0d released: window ring cycles %0d to %0d, start probe %0s, end probe %0s, ready read in %0d",
+             unit, first_cycle, last_cycle, probe_start ? $sformatf("in %0d", first_cycle) : "none",
+             end_probed ? $sformatf("in %0d", last_cycle) : "none", ready_cycle);
 
     // frames for other units keep passing
     end_cycle = ready_cycle - arrival_cycles(unit) + 6;
@@ -620,15 +631,19 @@ module trg_ring_tb;
       end
     end
 
-    wait_request(first);
-    wait_request(last);
+    if (first != null) wait_request(first);
+    if (last != null) wait_request(last);
     wait_request(ready);
-    expect_response(first, STATUS_NOT_READY);
-    expect_response(last, STATUS_NOT_READY);
+    if (first != null) begin
+      expect_response(first, STATUS_NOT_READY);
+      expect_taken(unit, first.header() & 32'hFF0F_FFFF, first_cycle);
+    end
+    if (last != null) begin
+      expect_response(last, STATUS_NOT_READY);
+      expect_taken(unit, last.header() & 32'hFF0F_FFFF, last_cycle);
+    end
     expect_response(ready, STATUS_OK);
     log.expect_equal($sformatf("POST_TRIGGER of unit %0d after its core reset", unit), ready.result, 0);
-    expect_taken(unit, first.header() & 32'hFF0F_FFFF, first_cycle);
-    expect_taken(unit, last.header() & 32'hFF0F_FFFF, last_cycle);
     expect_taken(unit, ready.header() & 32'hFF0F_FFFF, ready_cycle);
   endtask
 
@@ -640,7 +655,10 @@ module trg_ring_tb;
     master_request held;
     master_request refused;
     logic [31:0] values [UNITS];
+    logic end_probed;
+    int second_resets;
 
+    second_resets = 0;
     pairs = '{'{2, 0}, '{0, 3}, '{1, 2}, '{3, 1}};
     foreach (pairs[p]) begin
       refusing = pairs[p][0];
@@ -670,11 +688,22 @@ module trg_ring_tb;
       end
       drain_ring();
 
-      release_core(refusing);
+      release_core(refusing, 1'b1, 1'b1, end_probed);
       drain_ring();
+      if (!end_probed) begin
+        // a second core reset for the end of the window
+        second_resets++;
+        core_plan.push_back('{refusing, log.core_edge + 4, 1'b0});
+        repeat (10) queue_filler();
+        drain_ring();
+        release_core(refusing, 1'b0, 1'b1, end_probed);
+        if (!end_probed) log.fail($sformatf("the second core reset of unit %0d did not probe the end of its window", refusing));
+        drain_ring();
+      end
       read_register(refusing, ADDR_SEQUENCE, values[0]);
       log.expect_equal($sformatf("SEQUENCE of unit %0d after its core reset", refusing), values[0], 0);
     end
+    $display("core resets with the end of the window in a second reset: %0d of %0d", second_resets, $size(pairs));
   endtask
 
   // a ring reset of unit k falls at five points of a train of frames that it forwards. At one of them it cuts

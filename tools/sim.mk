@@ -81,9 +81,10 @@ sim-ring-verilator: $(SIM_RING_DIR)/verilator/Vtrg_ring_tb
 sim-ring-poppy: $(SIM_RING_DIR)/files.f
 	$(call run_benches,$(SIM_RING_DIR)/poppy,$(SIM_RING_TESTS),$(SIM_POPPY) $< --top trg_ring_tb)
 
-# the ring bench and the prescale wrap in the simulator's faster build, for every landing
+# the ring bench, the prescale wrap, the resets sweep and the node checker's faults in the simulator's faster
+# build, for every landing
 .PHONY: sim-ci
-sim-ci: sim-ring-poppy sim-long-poppy
+sim-ci: sim-ring-poppy sim-long-poppy sim-sweep-poppy sim-node-faults-poppy
 
 # reset stretch: one unit, a core reset of one or two cycles swept across a request in flight, with the
 # synchronizers' first stages taking either value inside the crossing window
@@ -160,3 +161,82 @@ sim-stretch-1-0-verilator: $(SIM_STRETCH_COPY)/verilator/Vtrg_reset_stretch_tb
 
 sim-stretch-1-0-poppy: $(SIM_STRETCH_COPY)/files.f
 	$(call run_stretch,$(SIM_STRETCH_COPY)/poppy,$(SIM_STRETCH_1_0_PERIODS),$(SIM_POPPY) $< --top trg_reset_stretch_tb)
+
+# one case of the testbench over core periods and seeds, in both simulators, on the RTL
+SIM_SWEEP_DIR ?= build/sim_sweep
+SIM_SWEEP_TEST ?= resets
+SIM_SWEEP_PERIODS ?= 0.714 0.75 0.78 0.81 0.83 0.86 0.889 0.909
+SIM_SWEEP_SEEDS ?= 1 2 3
+
+# a run passes on a BENCH PASS line with no BENCH FAIL line and a zero exit status
+# arguments: log prefix, simulator command
+define run_sweep
+	@fail=0; for period in $(SIM_SWEEP_PERIODS); do for seed in $(SIM_SWEEP_SEEDS); do \
+	  log=$(1)_$(SIM_SWEEP_TEST)_$${period}_$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(2) +test=$(SIM_SWEEP_TEST) +seed=$$seed +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1); \
+	  printf '%-24s %6.2f s  %s\n' "$(SIM_SWEEP_TEST) $$period seed $$seed" $$(echo "$$end - $$start" | bc) "$$result"; \
+	  grep -m 1 -E '^BENCH FAIL .' $$log; \
+	  if grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log || [ $$status -ne 0 ]; then fail=1; fi; \
+	done; done; exit $$fail
+endef
+
+.PHONY: sim-sweep sim-sweep-verilator sim-sweep-poppy
+
+sim-sweep: sim-sweep-verilator sim-sweep-poppy
+
+$(SIM_SWEEP_DIR)/files.f: $(SIM_SOURCES)
+	$(call file_list,$@,$(SIM_SOURCES))
+
+$(SIM_SWEEP_DIR)/verilator/Vtrg_tb: $(SIM_SOURCES)
+	$(call verilate,$(SIM_SWEEP_DIR),trg_tb,$(SIM_SOURCES))
+
+sim-sweep-verilator: $(SIM_SWEEP_DIR)/verilator/Vtrg_tb
+	$(call run_sweep,$(SIM_SWEEP_DIR)/verilator,$<)
+
+# the simulator's own seed follows the bench's
+sim-sweep-poppy: $(SIM_SWEEP_DIR)/files.f
+	$(call run_sweep,$(SIM_SWEEP_DIR)/poppy,poppy sim -nospecify --seed $$seed -f $< --top trg_tb)
+
+# the node checker's own test: copies of the RTL with a fault planted in the ring node around a ring reset
+# (tests/cases/faulty_node.py) must fail the resets case with the checker's message for that fault
+SIM_FAULT_DIR ?= build/sim_node_faults
+SIM_NODE_FAULTS ?= valid_in_reset response_in_window
+SIM_FAULT_PERIODS ?= 0.714 0.909
+
+# arguments: simulator name, command to build the copy in $$dir, command to run it
+define run_node_faults
+	@fail=0; for fault in $(SIM_NODE_FAULTS); do \
+	  dir=$(SIM_FAULT_DIR)/$(1)/$$fault; \
+	  message=$$(python3 tests/cases/faulty_node.py $$fault --message) || exit 1; \
+	  python3 tests/cases/faulty_node.py $$fault --rtl rtl --output $$dir/rtl || exit 1; \
+	  $(2) || { echo "$$fault: the faulted copy does not build"; exit 1; }; \
+	  for period in $(SIM_FAULT_PERIODS); do \
+	    log=$$dir/resets_$$period.log; \
+	    $(3) +test=resets +seed=$(SIM_SEED) +period_ns=$$period > $$log 2>&1; \
+	    first=$$(grep -m 1 -E '^BENCH FAIL .' $$log); \
+	    if grep -q '^BENCH FAIL' $$log && grep -q -F "$$message" $$log; then \
+	      printf '%-20s %-6s fails as it must: %s\n' $$fault $$period "$$first"; \
+	    elif grep -q '^BENCH FAIL' $$log; then \
+	      printf '%-20s %-6s FAILED WITHOUT "%s": %s\n' $$fault $$period "$$message" "$$first"; fail=1; \
+	    else \
+	      printf '%-20s %-6s NOT CAUGHT: the faulted copy passed the resets case\n' $$fault $$period; fail=1; \
+	    fi; \
+	  done; \
+	done; exit $$fail
+endef
+
+SIM_FAULT_RTL = $(patsubst rtl/%,$$dir/rtl/%,$(SIM_RTL))
+
+.PHONY: sim-node-faults sim-node-faults-verilator sim-node-faults-poppy
+
+sim-node-faults: sim-node-faults-verilator sim-node-faults-poppy
+
+sim-node-faults-verilator: $(SIM_RTL) $(SIM_TB) tests/cases/faulty_node.py
+	$(call run_node_faults,verilator,verilator --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module trg_tb -Mdir $$dir/verilator $(SIM_FAULT_RTL) $(SIM_TB) -v $(SIM_KIT_CELLS) > $$dir/verilator.log 2>&1,$$dir/verilator/Vtrg_tb)
+
+sim-node-faults-poppy: $(SIM_RTL) $(SIM_TB) tests/cases/faulty_node.py
+	$(call run_node_faults,poppy,printf '%s\n' $(SIM_FAULT_RTL) $(SIM_TB) -v $(SIM_KIT_CELLS) > $$dir/files.f,$(SIM_POPPY) $$dir/files.f --top trg_tb)

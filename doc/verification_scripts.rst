@@ -157,9 +157,10 @@ Testbench runs on the RTL only
 
 The sign-off command runs the eleven runs of the self-checking testbench
 (``tb/trg_tb.sv``, the plusargs in ``design.json``) on the RTL and on the
-netlists. Three more benches are run by the project on the RTL alone, in
-Verilator and in the simulator, because they are too long for gate level,
-need more than one unit, or force registers of the RTL by name.
+netlists. Three more benches, and two sets of runs of the testbench, are run
+by the project on the RTL alone, in Verilator and in the simulator, because
+they are too long for gate level, need more than one unit, force registers of
+the RTL by name, or sweep core periods and faulted copies of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +181,32 @@ need more than one unit, or force registers of the RTL by name.
        with the first stages of the crossing's synchronizers resolved either
        way (runs/bench_reset_stretch.rst); ``sim-stretch-1-0`` runs it at
        0.714 ns on a copy with the stretch of release 1.0
+   * - ``sim-sweep``
+     - ``+test=resets`` of ``tb/trg_tb.sv`` at core periods 0.714, 0.75,
+       0.78, 0.81, 0.83, 0.86, 0.889 and 0.909 ns with seeds 1 to 3; another
+       case with ``SIM_SWEEP_TEST``
+   * - ``sim-node-faults``
+     - ``+test=resets`` at 0.714 and 0.909 ns on copies of the RTL with a
+       fault planted in the ring node around a ring reset
+       (``tests/cases/faulty_node.py``): each must fail with the node
+       checker's message for its fault, and the target fails on a copy that
+       passes (``SIM_NODE_FAULTS=none``) or fails otherwise
 
 Both benches take their ring master's node checker, request matching and
 clocks from ``tb/trg_bench_pkg.sv`` and ``tb/trg_bench_clocks.sv``, so the
 single unit and each unit on the ring are checked by the same code against
 the reference model.
 
+The node checker judges a ring reset by the node's two-stage output: in the
+first two ring cycles after ``ring_rst_n`` is sampled low the two words
+already in the output stages leave and are judged by the usual rules, idle or
+not, so a response header in the second is checked against the held request
+and its data word, cut in the third cycle, is recorded as a cut header. From
+the third cycle ``ring_out_valid`` must stay low and every record of the node
+is dropped (Design review, finding 17; runs/node_checker.rst).
+
 ``make sim`` runs the eleven runs and the first two of these in both
-simulators, and ``make ci`` runs those two in the simulator. The speed grade's
+simulators, and ``make ci`` runs those two, ``sim-sweep`` and
+``sim-node-faults`` in the simulator. The speed grade's
 sign-off runs the eleven runs with ``+period_ns=0.714`` (``design_fast.json``). Each was seen to fail on copies of
 the RTL broken at the point that it checks (runs/bench_ring_prescale.rst).

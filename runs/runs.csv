@@ -28,3 +28,6 @@ record_grid_eco,bfa626f,sign-off with record (trg_eco with M9 at 5.4 um),0,0,13.
 release_1_1,3662e38,release (trg),0,0,9.4,0,0,7310,46969
 release_1_1_eco,3662e38,release (trg_eco),0,0,13.3,0,0,7526,48774
 release_1_1_fast,3662e38,release (trg_fast not signed off: locked bench case resets),0,0,10.1,,0,7423,48944
+release_1_2,a2ba69d,release (trg),0,0,9.4,0,0,7310,46969
+release_1_2_eco,a2ba69d,release (trg_eco),0,0,13.3,0,0,7526,48774
+release_1_2_fast,a2ba69d,release (trg_fast),0,0,10.1,,0,7423,48944

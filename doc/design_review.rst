@@ -189,7 +189,8 @@ Speed grade
 The plan's section on the speed grade at 1.4 GHz was reviewed against the
 budgets at 0.714 ns and the timing reports of release 1.0. The findings keep
 the review's numbers, and the runs named here are recorded in
-runs/fast_grade.rst, runs/bench_reset_stretch.rst and runs/release_1_1.rst.
+runs/fast_grade.rst, runs/bench_reset_stretch.rst, runs/release_1_1.rst,
+runs/node_checker.rst and runs/release_1_2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +205,12 @@ runs/fast_grade.rst, runs/bench_reset_stretch.rst and runs/release_1_1.rst.
      - Chain starts left out. The worst sign-off path of 1.0 ran from ``scan_in[0]`` to the first register of chain 0, most of it shift hold buffers, and would miss at 0.714 ns.
      - serious
      - Chain starts are a class of their own. Each chain starts on the register nearest its ``scan_in``, held beside the port, and shift hold there is built from LVT buffers that later setup repair leaves alone.
-     - Sign-off ``slack`` of ``trg_fast`` in modes func and shift at SS, TT and FF in the record run of 5dce2c8 and the release run of 3662e38: the chain starts are the worst class at +11.8 ps (func, SS), hold +10.1 ps at FF. The class table of runs/fast_grade.rst.
+     - Sign-off ``slack`` of ``trg_fast`` in modes func and shift at SS, TT and FF in the record run of 5dce2c8 and the release runs of 3662e38 and a2ba69d: the chain starts are the worst class at +11.8 ps (func, SS), hold +10.1 ps at FF. The class table of runs/fast_grade.rst.
    * - 12
      - IR checked with the 1.1 GHz SRAM power. The SRAMs are written every cycle, so their power follows the clock, and the unit's own drop would exceed its 1% share.
      - serious
      - 6.4 mW per SRAM, and M9 straps at half the pitch of release 1.0 under the same feed rows, in every level (Specification, sections Power grid and Speed grade).
-     - Sign-off ``ir`` of ``trg_fast`` with 6.4 mW per SRAM in the record run of 5dce2c8 and the release run of 3662e38: 0.97% on ``VDD`` with the denser straps, against 1.31% with the straps of 1.0 on a routed trial.
+     - Sign-off ``ir`` of ``trg_fast`` with 6.4 mW per SRAM in the record run of 5dce2c8 and the release runs of 3662e38 and a2ba69d: 0.97% on ``VDD`` with the denser straps, against 1.31% with the straps of 1.0 on a routed trial.
    * - 13
      - Core reset indication too short. 16 core cycles last 11.4 ns at 0.714 ns, less than a ring cycle, two synchronizer stages and the crossing bound (12.7 ns).
      - serious
@@ -230,3 +231,8 @@ runs/fast_grade.rst, runs/bench_reset_stretch.rst and runs/release_1_1.rst.
      - minor
      - A [frozen] table against the layout of ``trg`` holds the outline, pins and pin order, and the project's check the SRAM placement.
      - Sign-off ``frozen`` of ``trg_fast`` (0 changes in pins, pin order and outline) and ``make check-fast`` (SRAMs and die as in ``trg``, no banned cell).
+   * - 17
+     - The node checker's ring-reset window misreads an idle word. Its rule lets the two words in the node's output stages leave after ``ring_rst_n`` is sampled low and requires idle from the third, but it ended the window early when the first word was idle, dropped the held request there, and flagged the response header that legally left in the second word. ``+test=resets`` failed from 0.714 to 0.83 ns (``unexpected word 1 90000003 on ring_out``, ring cycle 536 at 0.714 ns) and passed from 0.86 ns, where the answer comes a ring cycle later. The ring bench of four units failed at 0.714 ns on its own stimulus: ``core_resets`` placed two timed reads 16 core periods apart, possibly in adjacent ring cycles, and ``same_address`` gave an overtaking response only with a 9-cycle answer.
+     - serious
+     - The checker judges both words of the window by the usual rules, idle or not, checks a response header in the second against the held request and records it as cut when its data word falls in the third cycle (Interface, section Node behaviour; Ring crossing, sections Latency and Resets). The ring bench places its timed reads by ring cycle, with a second core reset where the window spans two ring cycles, and two rounds of ``same_address`` make a response overtake another at any answer time of 8 ring cycles or more. No rule of the checker was relaxed; the rest of tb/ stays locked.
+     - ``make sim-sweep``: ``+test=resets`` at eight core periods from 0.714 to 0.909 ns, seeds 1 to 3, both simulators, 48 of 48 pass (30 failed before). ``make sim-node-faults``: copies of the RTL whose node keeps ``ring_out_valid`` high in the third cycle of a ring reset, or sends a response header in the window with no request held, fail with the checker's messages at 0.714 and 0.909 ns. The ring bench at 0.714 and 0.909 ns. The release run of a2ba69d (release 1.2, runs/release_1_2.rst): ``trg``, ``trg_eco`` and ``trg_fast`` each end in SIGNOFF PASS with their bench, gate-level, coverage (99.6% of lines, 99.1% of branches) and mutant runs (30 of 30, 20 of 20), and ``tb/pending`` is empty (runs/node_checker.rst).

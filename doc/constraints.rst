@@ -227,4 +227,5 @@ every corner) passes on the synthesized netlist and on the placed design with
 its scan chains stitched. It judges neither slack nor the reference pins,
 which only the whole run sees. The crossing entries are judged only by the
 ``crossings`` check of the whole run, on the routed netlist. It passed on all
-three levels in the release run of commit 3662e38 (7 of 7 items on each).
+three levels in the release runs of commits 3662e38 and a2ba69d (7 of 7
+items on each).

@@ -152,9 +152,9 @@ Both clocks and both resets enter at the centre of the north edge. Each clock
 has its own tree inside the unit. The chip balances its own registers on the
 unit's taps, ``trig_out`` and ring links against the mean insertion delay
 below, because the port budgets count from that mean. The figures come from
-``make clock-report`` in the release run of commit 3662e38, on the routed
-layout with extracted parasitics, one corner a session, over the registers
-clocked on the rising edge. Port registers are those that a port reaches or
+``make clock-report`` in the release run of commit a2ba69d (release 1.2), on
+the routed layout with extracted parasitics, one corner a session, over the
+registers clocked on the rising edge. Port registers are those that a port reaches or
 is driven from. The speed grade has its own tree (section Speed grade).
 
 .. list-table::
@@ -292,10 +292,10 @@ The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
 from its bumps to the landings. With the four feed rows the unit's own drop is
 0.64% on ``VDD`` and 0.41% on ``VSS`` at the typical corner, for the sustained
-workload's power of 59.1 mW (release run of commit 3662e38). Of that power,
-41.1 mW is the SRAMs', from the estimate of 5 mW for each. The chip should
-budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for which the grid was
-sized.
+workload's power of 59.1 mW (release runs of commits 3662e38 and a2ba69d).
+Of that power, 41.1 mW is the SRAMs', from the estimate of 5 mW for each.
+The chip should budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for
+which the grid was sized.
 
 The abstract obstructs M1 to M9 over the whole unit. The chip may route across
 the unit only on the Pad layer.
@@ -327,9 +327,9 @@ parasitics and the merged GDS as they stand, so make rebuilds them first only
 when their sources have changed. Each target takes about ten minutes, most of
 it in writing and checking the constraint views. ``make release`` runs all
 three after the sign-off of the three levels. The figures below come from the
-views that the release run of commit 3662e38 wrote, of the layouts that the
-record runs of bfa626f (``trg`` and ``trg_eco``) and 5dce2c8 (``trg_fast``)
-signed off.
+views that the release run of commit a2ba69d (release 1.2) wrote, equal to
+those of release 1.1, of the layouts that the record runs of bfa626f (``trg``
+and ``trg_eco``) and 5dce2c8 (``trg_fast``) signed off.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +557,7 @@ the ring lasts 21 core cycles in every level (Ring crossing, section Resets),
 so a request 10 ring cycles after ``core_rst_n`` is first sampled high is
 answered normally at both clocks.
 
-.. list-table:: Clock insertion of the speed grade, release run of 3662e38
+.. list-table:: Clock insertion of the speed grade, release run of a2ba69d
    :header-rows: 1
 
    * - clock

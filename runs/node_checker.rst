@@ -93,7 +93,7 @@ cycles alone or scales with the core period:
   0.714 ns and 24.9 ns at 0.909 ns, both under 10 ring cycles.
 - ``READY_RING_CYCLES`` (24): a held response must leave within 24 ring
   cycles of its header once a gap is there. Its core part (the crossing, the
-  issue and the engine) shrinks with the core period, so the bound is
+  start of the access and the engine) shrinks with the core period, so the bound is
   tightest at 0.909 ns, where the reset stretch bench measures at most 9
   ring cycles.
 - The ring bench's ``release_core`` counts its window in core periods and

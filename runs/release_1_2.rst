@@ -8,7 +8,7 @@ bars on each, each followed by the project's own scripts, and then wrote the
 three sets of hand-off views with their checks and the failing-input tests
 of those checks. It took 165 minutes (02:44 to 05:30 UTC) on 8 threads and ended with exit
 status 0 from make. Runs of the simulators at low thread counts (the
-record of runs/node_checker.rst) shared the machine in its first half hour.
+record of runs/node_checker.rst) ran beside it in its first half hour.
 
 .. code-block:: text
 

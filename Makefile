@@ -21,7 +21,7 @@ export NETLIST
 
 FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(STAMPS)/level
 FLOORPLAN_SCRIPTS := $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/port_registers.tcl
-GLOBAL_PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_place.tcl flow/scan.tcl flow/port_registers.tcl
+GLOBAL_PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_place.tcl flow/scan.tcl flow/port_registers.tcl flow/spares.tcl
 PLACE_SCRIPTS := $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
 CTS_SCRIPTS := $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl
 GLOBAL_ROUTE_SCRIPTS := $(FLOW_SCRIPTS) flow/global_route.tcl flow/report.tcl

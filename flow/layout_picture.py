@@ -174,7 +174,7 @@ colours = {
     "taps": 0x1b1f5e, "sequencer": 0xe00000, "access": 0x5e2a84, "ring": 0xe7298a,
     "buffer": 0xc8c8c8, "clock buffer": 0x707070,
     "sram": 0xe6e6e6, "sram pins": 0x000000, "sram label": 0x909090,
-    "halo": 0xffffff, "core_clk": 0x000000, "ring_clk": 0xff8c00,
+    "halo": 0xffffff, "core_clk": 0x000000, "ring_clk": 0xff8c00, "spares": 0x00e000,
     "other pins": 0x606060,
     "die": 0x000000, "key": 0x000000,
 }
@@ -213,6 +213,8 @@ for name, (master, location, orientation) in components.items():
         shapes["sram pins"].insert(marker)
         label = generator.text(re.search(r"\d+", unit[name]).group(), layout_dbu, 8.0)
         shapes["sram label"].insert(label.moved(box.center() - label.bbox().center()))
+    elif name.startswith("spare_"):
+        shapes["spares"].insert(box)
     elif buffer_pattern.match(name):
         shapes["clock buffer" if name.startswith("clkbuf_") else "buffer"].insert(box)
     elif tap_pattern.match(name):
@@ -275,6 +277,7 @@ key = [
     ("stages", "stages 0 to 7"), ("taps", "tap registers"), ("sequencer", "sequencer"), ("access", "access engine"),
     ("ring", "ring node"), ("buffer", "repair buffers"), ("clock buffer", "clock buffers"),
     ("core_clk", "core clock tree"), ("ring_clk", "ring clock tree"), ("sram", "SRAM and its pin edge"),
+    ("spares", "spare cells"),
 ]
 corner = pya.Point(die.left, die.bottom - 9000)
 for name, text in key:

@@ -60,6 +60,35 @@ set core_chains 15
 set ring_chain 15
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# spare cells
+# each island holds what the largest of the worked fixes in the specification (section Spare cells) takes, and two
+# of each gate kind at least: kind, master and count. The lvt buffers stand in the islands beside the tap strips
+# and beside the sequencer, and the ring node's island holds ring-tree flops. No kind is one that the updated
+# kit bans, and none is slvt.
+set spare_gates {
+    inv INVx2_ASAP7_75t_R 4
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    and2 AND2x2_ASAP7_75t_R 3
+    or2 OR2x2_ASAP7_75t_R 2
+    xor2 XOR2x2_ASAP7_75t_R 2
+    xnor2 XNOR2x2_ASAP7_75t_R 4
+    ao21 AO21x1_ASAP7_75t_R 2
+    oa21 OA21x2_ASAP7_75t_R 2
+    ao22 AO22x1_ASAP7_75t_R 2
+}
+set spare_buffers {buf BUFx4f_ASAP7_75t_L 2}
+set spare_flop SDFHx2_ASAP7_75t_R
+set spare_ring_flops 2
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 20
+# islands are packed into rows of this width (um); the south band keeps a strip of this height (um) free for the
+# tap registers under its first row of islands, and each channel between and beside the sram pairs holds this
+# many islands
+set spare_island_width 4.32
+set spare_tap_clearance 12
+set spare_channel_islands 3
+
 # placement
 set place_density 0.62
 set max_fanout 24

@@ -22,3 +22,7 @@ set clock_gate_master ICGx1_ASAP7_75t_L
 # shift hold is met with lvt buffers, whose delay grows about 2.0 times from the fast to the slow corner against
 # 2.2 times for rvt buffers, so the same hold delay takes a little less of the functional window where the two meet
 set shift_hold_buffers BUF*_ASAP7_75t_L
+
+# routing
+# the chain starts' shift hold delay is trimmed to the hold margin at the fast corner once the layout is extracted
+set chain_start_hold_trim 1

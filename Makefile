@@ -122,6 +122,24 @@ signoff-frozen: $(NETLIST) $(FINAL).def $(BUILD)/$(DESIGN).gds
 check-vt: $(FINAL).def
 	python3 scripts/check_vt.py --def $<
 
+# spare-cell islands of the routed layout: the island list, the mix, and the distance from the design's cells to
+# the nearest spare of each kind. The list is written into the build folder and never committed.
+SPARE_ISLANDS = python3 scripts/spare_islands.py --settings flow/settings.tcl
+SIGNOFF_SCRIPTS += spare-islands
+.PHONY: spare-islands test-spare-islands
+spare-islands: $(FINAL).def kit-eco
+	$(SPARE_ISLANDS) --def $< --banned $(KIT_ECO_PLATFORM)/banned_cells.txt --output $(BUILD)/reports/spare_islands.csv
+
+# the check must refuse a layout with one spare gate input moved off its tie and island s3a removed; the placed
+# layout already holds the islands, so the test runs wherever the flow has reached placement
+SPARE_TEST_DEF ?= $(BUILD)/3_5_place.def
+test-spare-islands: $(SPARE_TEST_DEF)
+	python3 tests/cases/faulty_islands.py --def $< --island s3a --gate spare_s5b_nand20 --output $(BUILD)/faulty_islands.def
+	! $(SPARE_ISLANDS) --def $(BUILD)/faulty_islands.def > $(BUILD)/faulty_islands.check
+	grep "spare gate inputs *FAIL.*spare_s5b_nand20 A" $(BUILD)/faulty_islands.check
+	grep "spare counts *FAIL.*s3a missing" $(BUILD)/faulty_islands.check
+	grep "spare reach *FAIL" $(BUILD)/faulty_islands.check
+
 # hand-off views of the routed block
 # the kit has one set of extraction rules, so the parasitics of every corner are the flow's one extraction
 # the sdc views are written from the mode's own constraints on the routed tree, one mode and corner a session,
@@ -276,7 +294,7 @@ eco-signoff: eco
 	for target in $(ECO_SIGNOFF_SCRIPTS); do \
 	    echo "== $$target"; $(SIGNOFF_MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
-	for target in check-vt clock-report gate-signoff; do \
+	for target in check-vt clock-report gate-signoff spare-islands; do \
 	    echo "== eco $$target"; $(ECO_MAKE) $$target || { echo "eco $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -323,7 +341,7 @@ fast-signoff: fast
 	for target in check-fast test-check-fast; do \
 	    echo "== $$target"; $(SIGNOFF_MAKE) --no-print-directory $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
-	for target in check-vt clock-report gate-signoff; do \
+	for target in check-vt clock-report gate-signoff spare-islands; do \
 	    echo "== fast $$target"; $(FAST_MAKE) $$target || { echo "fast $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -373,7 +391,7 @@ include $(wildcard tools/*.mk)
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_ARGS ?=
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff sim-ci ci-flow equivalence check-floorplan test-check-floorplan ci-early check-kit test-check-kit ci-fast
+ci: ci-signoff sim-ci ci-flow equivalence check-floorplan test-check-floorplan test-spare-islands ci-early check-kit test-check-kit ci-fast
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_ONLY) $(SIGNOFF_CI_ARGS)

@@ -17,10 +17,13 @@ foreach suffix $vt_suffixes {
         lappend fill_cells ${master}_ASAP7_75t_$suffix
     }
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-save_stage 5_3_fill
+proc fill_stage {} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage 5_3_fill
+}
+fill_stage
 
 # timing on extracted wires
 # the database and DEF are written first, because extraction drops the router's patches
@@ -86,10 +89,7 @@ if {[info exists chain_start_hold_trim] && $chain_start_hold_trim} {
         }
     }
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    save_stage 5_3_fill
+    fill_stage
     extract_stage 5_3_fill
     read_constraints_on_tree
 }

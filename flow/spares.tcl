@@ -81,7 +81,7 @@ proc spare_island_sites {} {
         for {set i 0} {$i < $spare_channel_islands} {incr i} {
             set y [expr {round($band_bottom + ($i + 0.5) * $height / $spare_channel_islands)}]
             set ring [expr {$at_centre && $i == $spare_channel_islands - 1}]
-            lappend sites [list c[join $stages ""]$i $x $y $stages $at_centre $ring]
+            lappend sites [list c[join $stages ""]_$i $x $y $stages $at_centre $ring]
         }
     }
     return $sites
@@ -113,31 +113,21 @@ proc spare_rows {} {
     return $rows
 }
 
-# fixed cells and keep-outs as boxes, which no spare may overlap
+# fixed cells and keep-outs, left right bottom top, which no spare may overlap
 proc spare_obstacles {} {
     set block [ord::get_db_block]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} {
             set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
         }
     }
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
     return $boxes
-}
-
-proc spare_clear {boxes x1 y1 x2 y2} {
-    foreach box $boxes {
-        lassign $box bx1 by1 bx2 by2
-        if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} {
-            return 0
-        }
-    }
-    return 1
 }
 
 # the island's cells in rows from its lower left corner, left to right, each on a free stretch of its row
@@ -174,7 +164,7 @@ proc spare_pack {masters x y rows obstacles_name} {
             }
             set placed 0
             while {$cursor + $cell_width <= min($left + $width, $row_right)} {
-                if {[spare_clear $obstacles $cursor $bottom [expr {$cursor + $cell_width}] [expr {$bottom + $row_height}]]} {
+                if {[box_clear $obstacles $cursor [expr {$cursor + $cell_width}] $bottom [expr {$bottom + $row_height}]]} {
                     set placed 1
                     break
                 }
@@ -187,7 +177,7 @@ proc spare_pack {masters x y rows obstacles_name} {
             set cursor ""
         }
         lappend places [list $cursor $bottom $orient]
-        lappend obstacles [list $cursor $bottom [expr {$cursor + $cell_width}] [expr {$bottom + $row_height}]]
+        lappend obstacles [list $cursor [expr {$cursor + $cell_width}] $bottom [expr {$bottom + $row_height}]]
         incr cursor $cell_width
     }
     return $places
@@ -287,7 +277,7 @@ proc create_spare_islands {} {
             $inst setLocation $px $py
             $inst setPlacementStatus LOCKED
             if {[string match tie* $name]} {
-                set net [odb::dbNet_create $block ${prefix}_$name]
+                set net [odb::dbNet_create $block ${prefix}_${name}_lo]
                 [$inst findITerm L] connect $net
                 lappend tie_nets $net
                 lappend tie_loads 0

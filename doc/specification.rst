@@ -687,6 +687,123 @@ three levels have the same supply pins. Sign-off's drop check of the grade
 uses 6.4 mW per SRAM and supply points where the four feed rows cross every
 M9 strap.
 
+Spare cells
+-----------
+
+Once a level's base layers are made, a functional fix can change only metal:
+the same cells in the same places, fill included, with new wires and vias on
+M1 to M7. The pins, the outline and the supply grid on M8 and M9 stay as they
+are. Every level therefore carries islands of spare cells in its base layers,
+and the first functional change after release 1.3 is made as a metal-only ECO
+on them.
+
+Spares are cells of the layout, not of the RTL. They are created after the
+first global placement, before the chains are stitched and the trees are built.
+Every input is tied low through a tie cell of the island's own (at most 20
+inputs a tie), every gate output is left open, and the places are legalized and
+locked. Gates and ties are held by dont_touch. No spare is of a kind that the
+updated kit bans or of SLVT, so the libraries of every level hold them.
+``trg_eco``'s kit ECO legalizes the whole block, so each level's island list is
+written from its own final layout.
+
+Spare flip-flops are scan flip-flops (``SDFHx2``) with D tied and scan enable
+on ``scan_en``. They are stitched into the chains with the other registers and
+count in the balance of chains 0 to 14, and the ring-tree spares sit on chain
+15. Most registers that a fix would touch are behind a stage's two clock gates
+(``entry_gate`` and ``pipeline_gate``), so each island holds one flip-flop on
+each gated branch of every stage whose column it serves and one on the free
+core tree, and the island beside the ring node holds two on the ring tree. All
+of them are sinks of their tree when it is built.
+
+Worked fixes
+^^^^^^^^^^^^
+
+The islands are sized from three fixes, not from a share of the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - fix
+     - cells
+     - count
+   * - a configuration register with synchronous reset behind a stage's gate, read back on the configuration read path
+     - one flip-flop on the gated branch, two inverters (Q from QN, the write enable's complement), an AO22 hold mux, three AND2 (reset, write enable, read select), two NAND2 and a NOR2 for a 4-bit address match, and an AO21 into the read data
+     - 11
+   * - a 4-bit compare of two fields
+     - four XNOR2, two NAND2 and a NOR2
+     - 7
+   * - a hold or select mux
+     - an AO22 and an inverter
+     - 2
+
+An island holds the largest count of each kind over the three fixes, and two
+of each kind at least. Two more inverters allow an inverter pair that delays or
+repairs a path next to the register fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - kind
+     - cell
+     - per island
+   * - inverter
+     - ``INVx2`` (RVT)
+     - 4
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AND2
+     - ``AND2x2``
+     - 3
+   * - OR2, XOR2
+     - ``OR2x2``, ``XOR2x2``
+     - 2 each
+   * - XNOR2
+     - ``XNOR2x2``
+     - 4
+   * - AO21, OA21, AO22
+     - ``AO21x1``, ``OA21x2``, ``AO22x1``
+     - 2 each
+   * - buffer, beside the tap strips and the sequencer
+     - ``BUFx4f`` (LVT)
+     - 2
+   * - flip-flop
+     - ``SDFHx2``, one for each gated branch of the island's stages and one on the free tree
+     - 3 or 5, and 2 ring-tree spares beside the ring node
+   * - tie
+     - ``TIELOx1``
+     - one for every 20 inputs, 3 or 4
+
+Island grid
+^^^^^^^^^^^
+
+The grid follows the floorplan. The south band between the tap strip and the
+SRAM keep-outs holds two rows of one island per stage column, the first on the
+upper edge of a 12 um strip kept for the tap registers and the second two
+thirds of the way up the band. Each of the five channels beside and between the
+SRAM pairs holds three islands spaced evenly over its height, and the channel
+at the centre holds the sequencer, the access engine and, at its north end,
+the ring node. The buffers stand in the first row and in the centre channel.
+An island's cells are packed in rows 4.32 um wide, five or six rows high.
+
+The grid gives 31 islands and 1,006 spare cells (2.1% of the placed
+instances, 131 um2): 96 ties, 797 gates and 113 flip-flops, of which 31 are on
+the free tree, five on each gated branch of each stage and two on the ring
+tree. Every level has the same grid, since the floorplan and the keep-outs are
+the same.
+
+Cells in a stage column or channel lie within about 25 um of a spare of every
+gate kind by Manhattan distance, more than the 20 um that the grid aims at,
+because the tap strip under the first row holds no island. A register of a
+stage lies mostly within 25 um of a spare flip-flop on its own branch, but the
+placer puts a few registers of a stage outside its column (alignment lines of
+stages 3 and 4 in the channels of stages 1 and 2 and of stages 5 and 6, some
+entry registers of stage 1 in the channel of stage 0), and those stand up to
+69 um from such a spare. The island report of each level gives the figures of
+its own layout.
+
 RTL freeze
 ----------
 

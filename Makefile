@@ -378,6 +378,75 @@ release:
 	$(FAST_MAKE) test-check-sdc-views || status=1; \
 	exit $$status
 
+# metal-only eco
+# a patch of spare-cell edits (METAL_ECO_PATCH, a Tcl file in the stage's procs) on a level's routed database, in a
+# folder of its own, with the netlist of the gate-level checks, the comparison with the start, the floorplan and scan
+# check and the GDS. The level's own make call gives the kit and settings, so eco-metal-eco and fast-metal-eco patch
+# trg_eco and trg_fast.
+METAL_ECO_BUILD ?= $(BUILD)_metal_eco
+METAL_ECO_START ?= $(FINAL)
+METAL_ECO_PATCH ?=
+METAL_ECO_LOG = $(METAL_ECO_BUILD)/logs/5_metal_eco.log
+.PHONY: metal-eco metal-eco-gate eco-metal-eco fast-metal-eco
+metal-eco: $(METAL_ECO_START).odb $(METAL_ECO_START).def
+	@test -f "$(METAL_ECO_PATCH)" || { echo "metal-eco: METAL_ECO_PATCH names no patch file"; false; }
+	@mkdir -p $(METAL_ECO_BUILD)/logs $(METAL_ECO_BUILD)/gate
+	BUILD_DIR=$(METAL_ECO_BUILD) START_DATABASE=$(METAL_ECO_START).odb PATCH=$(METAL_ECO_PATCH) $(PNR) -exit flow/metal_eco.tcl \
+	    > $(METAL_ECO_LOG) 2>&1 || (tail -20 $(METAL_ECO_LOG); false)
+	@grep -E "^metal eco:|^5_3_fill:" $(METAL_ECO_LOG)
+	DATABASE=$(METAL_ECO_BUILD)/5_3_fill.odb NETLIST=$(METAL_ECO_BUILD)/gate/5_3_fill.v $(PNR) -exit tests/gate/write_netlist.tcl \
+	    > $(METAL_ECO_BUILD)/gate/write_netlist.log 2>&1 || (tail -5 $(METAL_ECO_BUILD)/gate/write_netlist.log; false)
+	$(CHECK_METAL_ECO) --nets $(METAL_ECO_BUILD)/reports/metal_eco.nets
+	$(CHECK_FLOORPLAN) --def $(METAL_ECO_BUILD)/5_3_fill.def
+	klayout -zz -rd defin=$(METAL_ECO_BUILD)/5_3_fill.def -rd gdsout=$(METAL_ECO_BUILD)/$(DESIGN).gds -r flow/gds.py \
+	    > $(METAL_ECO_BUILD)/logs/6_gds.log 2>&1 || (tail -20 $(METAL_ECO_BUILD)/logs/6_gds.log; false)
+	@tail -1 $(METAL_ECO_BUILD)/logs/6_gds.log
+
+# the shift and reset simulations on the eco's netlist; its folder holds no flow stage, so make is told to take
+# the database as it is
+metal-eco-gate:
+	$(MAKE) --no-print-directory scan-sim reset-sim BUILD=$(METAL_ECO_BUILD) GATE_NETLIST=$(METAL_ECO_BUILD)/gate/5_3_fill.v \
+	    -o $(METAL_ECO_BUILD)/5_3_fill.odb
+
+# the wiring check must refuse the patched layout when one of the touched nets is left off its list
+CHECK_METAL_ECO = python3 scripts/check_metal_eco.py --start-def $(METAL_ECO_START).def --def $(METAL_ECO_BUILD)/5_3_fill.def
+.PHONY: test-check-metal-eco
+test-check-metal-eco:
+	tail -n +2 $(METAL_ECO_BUILD)/reports/metal_eco.nets > $(METAL_ECO_BUILD)/reports/metal_eco_short.nets
+	! $(CHECK_METAL_ECO) --nets $(METAL_ECO_BUILD)/reports/metal_eco_short.nets > $(METAL_ECO_BUILD)/reports/metal_eco_short.check
+	grep "^net wiring *FAIL.*untouched but changed" $(METAL_ECO_BUILD)/reports/metal_eco_short.check
+
+# the cost of one spare inverter pair on the worst path of each closure class: the pair goes into the net of the
+# path's load nearest a free spare inverter, on a copy of the level's routed layout, and the path and the class
+# are timed at the slow and the fast corner, one a session, before and after
+SPARE_COST_CLASSES := tap shelf level_advance chain_end
+SPARE_COST_DIR = $(BUILD)_spare_cost
+SPARE_COST = CLASS=$$class PATCH=$(SPARE_COST_DIR)/$$class.tcl PATH_FILE=$(SPARE_COST_DIR)/$$class.path $(PNR) -exit tests/cases/spare_cost.tcl
+.PHONY: spare-cost eco-spare-cost fast-spare-cost
+spare-cost: $(FINAL).odb
+	@mkdir -p $(SPARE_COST_DIR)
+	@for class in $(SPARE_COST_CLASSES); do \
+	    log=$(SPARE_COST_DIR)/$$class; \
+	    BUILD_DIR=$(BUILD) CORNER=slow ACTION=patch $(SPARE_COST) > $$log.patch.log 2>&1 || { tail -5 $$log.patch.log; exit 1; }; \
+	    grep "^cost path" $$log.patch.log; \
+	    $(MAKE) --no-print-directory metal-eco METAL_ECO_PATCH=$$log.tcl METAL_ECO_BUILD=$$log > $$log.eco.log 2>&1 || \
+	        { tail -5 $$log.eco.log; exit 1; }; \
+	    for corner in slow fast; do for folder in $(BUILD) $$log; do \
+	        BUILD_DIR=$$folder CORNER=$$corner ACTION=read $(SPARE_COST) > $$log.read.log 2>&1 || { tail -5 $$log.read.log; exit 1; }; \
+	        echo "$$(grep "^cost slack" $$log.read.log) $$([ $$folder = $(BUILD) ] && echo before || echo after)"; \
+	    done; done; \
+	done
+
+eco-spare-cost:
+	$(ECO_MAKE) spare-cost
+fast-spare-cost:
+	$(FAST_MAKE) spare-cost
+
+eco-metal-eco:
+	$(ECO_MAKE) metal-eco
+fast-metal-eco:
+	$(FAST_MAKE) metal-eco
+
 clean-flow:
 	rm -rf $(BUILD)
 

@@ -653,7 +653,12 @@ register nearest its scan port, held in a box of 2.16 x 2.16 um beside the
 port, or beside the SRAM in the way of it. Shift hold on a chain start takes
 delay from the 229 ps that the functional window leaves, so it is built from
 LVT buffers, whose delay grows about 2.0 times from the fast to the slow
-corner against 2.2 times for RVT, and later setup repair leaves them alone. The clock gates take the LVT of the
+corner against 2.2 times for RVT, and later setup repair leaves them alone. Hold
+repair works on estimated wires, which left up to 41 ps of shift hold at FF on
+a chain start once the layout with its spare cells was extracted. The route
+stage then takes out the hold buffers nearest each chain start's register
+again, while shift hold at FF keeps its 10 ps margin, and routes their nets
+anew. The clock gates take the LVT of the
 tree's buffers, so that gated and free branches scale alike between corners.
 
 Threshold voltages
@@ -803,6 +808,70 @@ stages 3 and 4 in the channels of stages 1 and 2 and of stages 5 and 6, some
 entry registers of stage 1 in the channel of stage 0), and those stand up to
 69 um from such a spare. The island report of each level gives the figures of
 its own layout.
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+A metal-only ECO is a stage of its own on the routed database of its level,
+apart from the kit-update ECO. It removes no fill, legalizes nothing and adds
+no cell of any kind, ties, fill and decap included. A fix is synthesized from
+the new RTL, and the changed registers' fan-in cones are mapped onto the
+nearest free spares of the right kind. A spare flip-flop is taken only from
+the clock branch of the register that it replaces, traced in the layout. A
+cell that falls out keeps its input nets and has only its output cut, and a
+register that falls out keeps its clock and scan links with its D moved to
+the nearest island's tie, so every chain stays whole and no input floats.
+The touched nets lose their wires and are routed again while every other net,
+the clock nets included, is held as it is. The result is signed off with a
+``[frozen]`` table whose start is the level's released layout and which keeps
+the base layers, the pins, the pin order, the outline and the grid on M8 and
+M9, with ``files.synth`` set to the new synthesized netlist. A spare that
+takes the place of a register named in the crossing list is listed beside it.
+The scan check and the shift simulation run on the ECO's netlist too.
+
+A spare within reach still costs wire and gate delay. One spare inverter pair
+on the worst path of each closure class, at the distance that the nearest
+free spares give, cost the following in the flow's timer on extracted wires
+(runs/spare_trials.rst). The slack that a metal-only fix may use is the
+class's worst setup slack at SS less that cost.
+
+.. list-table:: Cost of one spare inverter pair and the setup slack left for a fix, ps
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - class
+     - ``trg``
+     - ``trg_eco``
+     - ``trg_fast``
+     - cost at FF
+   * - tap
+     - +154.7, pair 40.1, +114.6 left
+     - +154.8, pair 33.1, +121.7 left
+     - +37.0, pair 38.8, -1.8: new base
+     - 15 to 18
+   * - shelf
+     - +139.6, pair 40.5, +99.1 left
+     - +135.3, pair 31.7, +103.6 left
+     - +7.8, pair 34.7, -26.9: new base
+     - 14 to 20
+   * - level-advance loop
+     - +148.9, pair 56.5, +92.4 left
+     - +135.7, pair 59.3, +76.4 left
+     - +47.6, pair 27.7, +19.9 left
+     - 13 to 30
+   * - chain end
+     - +127.7, pair 34.8, +92.9 left
+     - +108.4, pair 34.4, +74.0 left
+     - +55.1, pair 38.0, +17.1 left
+     - 17 to 19
+
+A pair costs 28 to 59 ps at SS. On ``trg`` and ``trg_eco`` every class keeps
+more than 70 ps for the fix's own logic. On ``trg_fast`` a fix on the worst
+tap paths or the worst shelf paths (the field selectors of stage 0) needs a
+new base, and the level-advance loop and the chain ends keep less than 20 ps,
+so a fix there must be a single gate. A metal-only change cannot resize a cell
+or change its threshold voltage, so a path that misses after the fix is not
+repaired by the ECO.
 
 RTL freeze
 ----------

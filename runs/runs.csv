@@ -31,3 +31,9 @@ release_1_1_fast,3662e38,release (trg_fast not signed off: locked bench case res
 release_1_2,a2ba69d,release (trg),0,0,9.4,0,0,7310,46969
 release_1_2_eco,a2ba69d,release (trg_eco),0,0,13.3,0,0,7526,48774
 release_1_2_fast,a2ba69d,release (trg_fast),0,0,10.1,,0,7423,48944
+record_spares,d9dddd9,sign-off with record (trg with spare islands),0,0,10.8,0,0,7451,48042
+record_spares_eco,d9dddd9,sign-off with record (trg_eco with spare islands),0,0,11.3,0,0,7674,49884
+record_spares_fast,d9dddd9,sign-off with record (trg_fast with spare islands),0,0,9.4,0,0,7575,50166
+spare_trial,bf6e145,metal-only eco trial sign-off (trg; twelve checks),0,0,10.8,,0,,48042
+spare_trial_eco,bf6e145,metal-only eco trial sign-off (trg_eco; twelve checks),0,0,11.4,,0,,49884
+spare_trial_fast,bf6e145,metal-only eco trial sign-off (trg_fast; twelve checks),0,0,9.3,,0,,50166

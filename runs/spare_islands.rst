@@ -185,8 +185,9 @@ release 1.2), and the detailed route with no violation.
 
 The speed grade's own static drop on VDD is 1.03%, 0.03 points over the
 unit's 1% share of the 3% limit (0.97% in release 1.2). The worst nodes lie
-in the rows at the core's west edge, between the edge and the first VDD strap
-on M5, where the tree's leaf buffers of stage 0 stand (7.19 mV at
+in the rows at the core's west edge, 6 to 8 um west of the first VDD strap
+on M9 (x = 10.26 um), which are fed sideways through M8, M6 and M5 and where
+the tree's leaf buffers of stage 0 stand (7.19 mV at
 ``clkbuf_leaf_19__10301_``, (2.9, 14.3) um, and 6.8 mV in the same edge rows at
 73.2 um). In release 1.2 the worst node was a leaf buffer in the same strip
 (6.76 mV at (2.7, 67.8) um). The grid has no margin there, and the share is not

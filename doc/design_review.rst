@@ -236,3 +236,51 @@ runs/node_checker.rst and runs/release_1_2.rst.
      - serious
      - The checker judges both words of the window by the usual rules, idle or not, checks a response header in the second against the held request and records it as cut when its data word falls in the third cycle (Interface, section Node behaviour; Ring crossing, sections Latency and Resets). The ring bench places its timed reads by ring cycle, with a second core reset where the window spans two ring cycles, and two rounds of ``same_address`` make a response overtake another at any answer time of 8 ring cycles or more. No rule of the checker was relaxed; the rest of tb/ stays locked.
      - ``make sim-sweep``: ``+test=resets`` at eight core periods from 0.714 to 0.909 ns, seeds 1 to 3, both simulators, 48 of 48 pass (30 failed before). ``make sim-node-faults``: copies of the RTL whose node keeps ``ring_out_valid`` high in the third cycle of a ring reset, or sends a response header in the window with no request held, fail with the checker's messages at 0.714 and 0.909 ns. The ring bench at 0.714 and 0.909 ns. The release run of a2ba69d (release 1.2, runs/release_1_2.rst): ``trg``, ``trg_eco`` and ``trg_fast`` each end in SIGNOFF PASS with their bench, gate-level, coverage (99.6% of lines, 99.1% of branches) and mutant runs (30 of 30, 20 of 20), and ``tb/pending`` is empty (runs/node_checker.rst).
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Finding 18 comes from reading the layouts of release 1.2, and findings 19 to 23
+from a review of the plan's section on spare cells against the requirements
+and the sign-off command's notes on ECOs. The runs named here are recorded in
+runs/spare_islands.rst, runs/spare_trials.rst and runs/release_1_3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - no.
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - No spare cells. The base layers of all three levels hold no spare cell, so any functional fix after the masks are made needs a new base.
+     - serious
+     - 31 islands of spare cells in the base layers of every level, created after the first global placement (Specification, section Spare cells). The first functional change is made as a metal-only ECO.
+     - ``make spare-islands`` on each level's final layout in the record run of d9dddd9 and the release run of fa37be8: 31 islands, 1,006 spares, every check of the report passing, and its failing-input test (``make test-spare-islands``, in CI). The sign-off trial of each level below.
+   * - 19
+     - Spare flops off the chains. The scan check fails on a scan flop that is on no chain, and a fix that takes a spare flop would leave its register unscanned or cut a chain.
+     - serious
+     - Spare flops are scan flops stitched with the other registers (D tied, scan enable on ``scan_en``), counted in the balance of chains 0 to 14, ring spares on chain 15. A register that falls out keeps its clock and scan links with its D on an island tie.
+     - The floorplan and scan check (16 chains, core 613 to 614 flops, ring 173) and the scan shift through all 16 chains on every level in the record and release runs, and on each level's sign-off trial netlist.
+   * - 20
+     - Spare flops only on the free tree. Most registers sit behind a stage's gates, a spare on the free tree loads while disarmed, and a ring-tree spare taken for core logic makes an unsynchronized crossing.
+     - serious
+     - Each island holds a flop on each gated branch of the stages that it serves and one on the free tree, and the ring node's island two on the ring tree, all sinks of their tree. The ECO stage takes only a flop of the replaced register's clock branch, traced in the layout.
+     - The sign-off trial of each level: a spare on stage 7's entry branch (stage 4 on ``trg_fast``) and a ring-tree spare take a register's place, and ``equiv``, ``rtl``, ``crossings``, ``clocks`` and ``slack`` (hold at FF) pass. The ring spare that took a listed crossing register needed its own crossing entry.
+   * - 21
+     - No slack for a metal-only fix on ``trg_fast``. A spare costs about 50 ps at SS against +11.8 to +68 ps on the grade's classes, a metal-only change cannot resize or swap Vt, and the router also moves untouched nets.
+     - serious
+     - A cost trial on each level and class, the slack that a fix may use stated in the specification, LVT buffers beside the sequencer and the tap strips, and the untouched nets and clock nets held as special wiring while the touched nets are routed.
+     - ``make spare-cost`` on each level (Specification, section Metal-only ECO): a pair costs 28 to 59 ps at SS; on ``trg_fast`` the worst tap (-1.8 ps) and shelf (-26.9 ps) paths need a new base, the level-advance loop and chain ends keep +19.9 and +17.1 ps. Before the held wiring the router moved 11 untouched nets in one trial; after it, the wiring check finds only touched nets changed in every run, and an empty patch gives the start DEF byte for byte.
+   * - 22
+     - Island sizes do not add up. One gated register with reset empties an island of 25 cells over eleven kinds, and a 20 um reach needs about 30 islands.
+     - serious
+     - Islands sized from three worked fixes (a gated register with reset and read-back, a 4-bit compare, a hold mux), two of each kind at least, and the grid derived from the floorplan.
+     - The island report: 31 islands of 31 to 38 cells, gates within 22.2 to 25.5 um of a spare of each kind, flops within 21 um on the free tree and up to 68.6 um on a gated branch (registers placed outside their stage's column). Area 131 um2, 113 more clock sinks, and utilization 1.2 to 1.3 points higher routed, in the record run.
+   * - 23
+     - Cells that fall out. Disconnected cells float, a new tie breaks the base layers, and the kit ECO's stage removes fill and legalizes, which a metal-only stage must not do.
+     - serious
+     - A cell that falls out keeps its inputs and has only its output cut, a dropped register's D goes to the nearest island tie, the ECO adds no cell, and the metal-only ECO is a stage of its own (``flow/metal_eco.tcl``).
+     - Sign-off ``frozen`` of each level's trial with the base layers, pins, pin order, outline and the M8 and M9 grid kept: cells_added, cells_removed, cells_moved and cells_resized 0, 40 nets rerouted. ``structure`` passes. A copy with one spare moved one site fails ``base_layers``.

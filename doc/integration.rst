@@ -152,7 +152,7 @@ Both clocks and both resets enter at the centre of the north edge. Each clock
 has its own tree inside the unit. The chip balances its own registers on the
 unit's taps, ``trig_out`` and ring links against the mean insertion delay
 below, because the port budgets count from that mean. The figures come from
-``make clock-report`` in the release run of commit a2ba69d (release 1.2), on
+``make clock-report`` in the release run of commit fa37be8 (release 1.3), on
 the routed layout with extracted parasitics, one corner a session, over the
 registers clocked on the rising edge. Port registers are those that a port reaches or
 is driven from. The speed grade has its own tree (section Speed grade).
@@ -167,37 +167,38 @@ is driven from. The speed grade has its own tree (section Speed grade).
      - port registers within
    * - ``core_clk``
      - SS
-     - 256.8 ps
-     - 245.3 to 285.3 ps
-     - 13.4 ps of the mean
+     - 258.6 ps
+     - 249.6 to 285.0 ps
+     - 14.1 ps of the mean
    * - ``core_clk``
      - TT
-     - 188.6 ps
-     - 179.5 to 209.6 ps
-     - 9.1 ps
+     - 191.4 ps
+     - 185.1 to 210.9 ps
+     - 7.3 ps
    * - ``core_clk``
      - FF
-     - 150.5 ps
-     - 141.5 to 168.1 ps
-     - 7.5 ps
+     - 153.5 ps
+     - 146.2 to 170.1 ps
+     - 5.9 ps
    * - ``ring_clk``
      - SS
-     - 78.1 ps
-     - 77.5 to 78.8 ps
-     - 0.7 ps
+     - 75.5 ps
+     - 74.9 to 76.0 ps
+     - 0.6 ps
    * - ``ring_clk``
      - TT
-     - 56.2 ps
-     - 55.4 to 56.9 ps
-     - 0.7 ps
+     - 55.0 ps
+     - 54.4 to 55.6 ps
+     - 0.6 ps
    * - ``ring_clk``
      - FF
-     - 44.1 ps
-     - 43.3 to 44.9 ps
-     - 0.8 ps
+     - 43.4 ps
+     - 42.8 to 44.1 ps
+     - 0.6 ps
 
-The core tree has 9,104 registers on the rising edge, 2,316 of them port
-registers, and the ring tree 171, with 89 port registers. The SRAMs hang on
+The core tree has 9,215 registers on the rising edge, 2,316 of them port
+registers and 111 of them spare flip-flops, and the ring tree 173, with 89
+port registers and 2 spares. The SRAMs hang on
 the core tree and are not counted here.
 
 Each reset is synchronized inside the unit and may be asserted alone. A core
@@ -240,27 +241,28 @@ side on M5, the input to the west, except that the four pins of chains 15 and
      - domain
      - flip-flops
      - ``scan_in`` pin, x in um
-   * - 0 to 5
+   * - 0 to 6
      - core
-     - 607 each
-     - 8.508, 21.564, 34.572, 47.628, 60.684, 73.740
-   * - 6
+     - 614 each
+     - 8.508, 21.564, 34.572, 47.628, 60.684, 73.740, 86.796
+   * - 7 to 11
      - core
-     - 606
-     - 86.796
-   * - 7 to 14
+     - 614 each
+     - 105.372, 112.860, 125.916, 138.972, 152.028
+   * - 12 to 14
      - core
-     - 606 each
-     - 105.372, 112.860, 125.916, 138.972, 152.028, 165.036, 178.092, 191.148
+     - 613 each
+     - 165.036, 178.092, 191.148
    * - 15
      - ring
-     - 171
+     - 173
      - 105.276
 
 From west to east the north edge carries chains 0 to 6, then ``core_clk``,
 ``core_rst_n``, ``scan_en``, ``ring_rst_n`` and ``ring_clk`` near the centre,
 then chains 15, 7 and 8 to 14. The pin order view gives every position. The
-longest chain, 607 flip-flops, takes 6.07 us to load at 100 MHz.
+longest chain, 614 flip-flops, takes 6.14 us to load at 100 MHz. The chains
+hold the spare flip-flops of the spare-cell islands among the others.
 
 In functional operation ``scan_en`` must be held at 0. In shift both clocks
 run at 10 ns from the tester, and the scan ports have a budget of 4 ns in and
@@ -291,8 +293,8 @@ section Power grid).
 The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
 from its bumps to the landings. With the four feed rows the unit's own drop is
-0.64% on ``VDD`` and 0.41% on ``VSS`` at the typical corner, for the sustained
-workload's power of 59.1 mW (release runs of commits 3662e38 and a2ba69d).
+0.62% on ``VDD`` and 0.49% on ``VSS`` at the typical corner, for the sustained
+workload's power of 59.2 mW (release run of commit fa37be8, release 1.3).
 Of that power, 41.1 mW is the SRAMs', from the estimate of 5 mW for each.
 The chip should budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for
 which the grid was sized.
@@ -327,9 +329,9 @@ parasitics and the merged GDS as they stand, so make rebuilds them first only
 when their sources have changed. Each target takes about ten minutes, most of
 it in writing and checking the constraint views. ``make release`` runs all
 three after the sign-off of the three levels. The figures below come from the
-views that the release run of commit a2ba69d (release 1.2) wrote, equal to
-those of release 1.1, of the layouts that the record runs of bfa626f (``trg``
-and ``trg_eco``) and 5dce2c8 (``trg_fast``) signed off.
+views that the release run of commit fa37be8 (release 1.3) wrote, of the
+layouts with the spare-cell islands that the record run of d9dddd9 signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -407,26 +409,26 @@ delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing path,
      - ``core_clk``, speed grade
      - ``ring_clk``, speed grade
    * - slow
-     - 237.318, 276.311
-     - 70.801, 85.388
-     - 234.820, 279.229
-     - 70.430, 85.016
-     - 241.745, 281.060
-     - 75.028, 89.927
+     - 236.260, 281.140
+     - 68.241, 82.683
+     - 237.921, 283.113
+     - 68.475, 82.851
+     - 233.538, 272.735
+     - 73.814, 89.084
    * - typical
-     - 173.069, 204.188
-     - 51.142, 61.171
-     - 173.635, 203.841
-     - 50.920, 60.794
-     - 178.686, 208.834
-     - 53.999, 64.346
+     - 175.617, 207.180
+     - 50.049, 59.957
+     - 177.257, 208.425
+     - 50.108, 60.165
+     - 173.074, 203.023
+     - 53.515, 63.990
    * - fast
-     - 138.672, 162.342
-     - 40.387, 47.871
-     - 138.576, 162.584
-     - 40.116, 47.578
-     - 143.556, 167.097
-     - 42.588, 50.370
+     - 142.357, 164.609
+     - 39.698, 47.211
+     - 142.485, 166.899
+     - 39.819, 47.314
+     - 139.738, 163.298
+     - 42.395, 50.287
 
 The targets fail unless each constraint view gives the routed database's
 worst setup and hold slack within 1 ps, and every port except the clocks its
@@ -451,52 +453,52 @@ and every port within 0.001 ps.
      - hold, speed grade
    * - func
      - slow
-     - 155.02
-     - 32.77
-     - 142.58
-     - 33.94
-     - 13.85
-     - 38.41
+     - 139.82
+     - 34.22
+     - 135.67
+     - 38.90
+     - 7.91
+     - 40.03
    * - func
      - typical
-     - 255.37
-     - 20.33
-     - 245.40
-     - 21.96
-     - 82.15
-     - 19.35
+     - 243.69
+     - 20.42
+     - 245.76
+     - 20.44
+     - 92.51
+     - 21.39
    * - func
      - fast
-     - 299.08
-     - 9.92
-     - 294.97
-     - 13.02
-     - 119.16
-     - 9.96
+     - 292.86
+     - 11.87
+     - 292.90
+     - 10.03
+     - 127.63
+     - 11.65
    * - shift
      - slow
-     - 635.71
-     - 32.77
-     - 625.65
-     - 33.94
-     - 418.92
-     - 36.92
+     - 637.08
+     - 34.22
+     - 628.09
+     - 38.90
+     - 429.21
+     - 35.91
    * - shift
      - typical
-     - 726.16
-     - 20.33
-     - 725.65
-     - 21.96
-     - 522.94
-     - 19.35
+     - 731.52
+     - 20.42
+     - 726.88
+     - 20.44
+     - 529.31
+     - 20.47
    * - shift
      - fast
-     - 771.56
-     - 9.92
-     - 773.38
-     - 13.02
-     - 579.60
-     - 9.96
+     - 775.47
+     - 11.87
+     - 775.99
+     - 10.03
+     - 583.51
+     - 8.71
 
 ``make test-check-sdc-views`` shows the check failing on a copy of
 ``trg_func_slow.sdc`` whose tap budget is 5 ps later, for each level. The
@@ -505,7 +507,7 @@ more delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing
 path, 58.2 against 52.8 ps). The views of mode ``shift``, whose worst paths are
 such crossings, then missed the database by 1.8 to 8.0 ps, so they are now
 written in OpenROAD. These figures differ from the sign-off command's by its
-own extraction (setup of mode ``func`` at SS: 156.9 ps for the frozen design
+own extraction (setup of mode ``func`` at SS: 147.1 ps for the frozen design
 and 11.8 ps for the speed grade).
 
 The targets also fail unless the abstract agrees with the routed DEF in size
@@ -544,6 +546,16 @@ in place of those of ``trg`` without a change to its floorplan or wiring.
 ``make test-compare-fast-views`` shows the comparison failing on a copy of the
 grade's abstract with ``trig_out`` one M5 track further east.
 
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+Every level holds 31 islands of spare cells (Specification, section Spare
+cells). A functional fix after the base layers are made is a metal-only ECO on
+them: it keeps every cell and its place, the pins, the pin order, the outline
+and the grid on M8 and M9, so the abstract and the pin order do not change. The
+chip takes the fix's GDS, netlist, parasitics, timing models and constraint
+views, which are written as for a release.
+
 Speed grade
 -----------
 
@@ -557,7 +569,7 @@ the ring lasts 21 core cycles in every level (Ring crossing, section Resets),
 so a request 10 ring cycles after ``core_rst_n`` is first sampled high is
 answered normally at both clocks.
 
-.. list-table:: Clock insertion of the speed grade, release run of a2ba69d
+.. list-table:: Clock insertion of the speed grade, release run of fa37be8
    :header-rows: 1
 
    * - clock
@@ -567,42 +579,45 @@ answered normally at both clocks.
      - port registers within
    * - ``core_clk``
      - SS
-     - 261.4 ps
-     - 249.4 to 288.4 ps
-     - 11.2 ps of the mean
+     - 253.1 ps
+     - 241.9 to 283.1 ps
+     - 8.9 ps of the mean
    * - ``core_clk``
      - TT
-     - 193.7 ps
-     - 185.5 to 212.5 ps
-     - 8.3 ps
+     - 188.1 ps
+     - 180.4 to 210.9 ps
+     - 7.0 ps
    * - ``core_clk``
      - FF
-     - 155.4 ps
-     - 147.6 to 170.6 ps
-     - 7.7 ps
+     - 151.5 ps
+     - 144.9 to 171.3 ps
+     - 7.3 ps
    * - ``ring_clk``
      - SS
-     - 82.5 ps
-     - 81.8 to 83.3 ps
-     - 0.7 ps
+     - 81.5 ps
+     - 80.9 to 82.1 ps
+     - 0.5 ps
    * - ``ring_clk``
      - TT
-     - 59.1 ps
-     - 58.5 to 59.9 ps
-     - 0.6 ps
+     - 58.7 ps
+     - 58.3 to 59.4 ps
+     - 0.4 ps
    * - ``ring_clk``
      - FF
-     - 46.5 ps
-     - 45.8 to 47.3 ps
-     - 0.7 ps
+     - 46.3 ps
+     - 45.9 to 47.0 ps
+     - 0.5 ps
 
 The bound on the port registers is 35.7 ps, 5% of the period. The grade's
 clock gates are LVT, so its gated and free branches scale alike between
 corners.
 
-The grade draws 75.0 mW on the sustained workload at TT, of which 52.3 mW are
+The grade draws 75.1 mW on the sustained workload at TT, of which 52.3 mW are
 the SRAMs' at the estimate of 6.4 mW each, and the chip should budget it at
 1.27 times the figure of ``trg``. Its grid and supply pins are those of
-``trg``, and with the same four feed rows the unit's own drop is 0.97% on
-``VDD`` and 0.58% on ``VSS``, within its 1% share. With the straps of release
-1.0, every 10.8 um, it was 1.31% on ``VDD``.
+``trg``, and with the same four feed rows the unit's own drop is 1.03% on
+``VDD`` and 0.55% on ``VSS``. On ``VDD`` that is 0.03 points over the unit's
+1% share, in the rows at the core's west edge that the first ``VDD`` strap on
+M9 (x = 10.26 um) feeds sideways. Until the unit's grid is mended there, the
+chip grid has 1.97% rather than 2% above the grade. With the straps of
+release 1.0, every 10.8 um, the drop was 1.31% on ``VDD``.

@@ -37,3 +37,6 @@ record_spares_fast,d9dddd9,sign-off with record (trg_fast with spare islands),0,
 spare_trial,bf6e145,metal-only eco trial sign-off (trg; twelve checks),0,0,10.8,,0,,48042
 spare_trial_eco,bf6e145,metal-only eco trial sign-off (trg_eco; twelve checks),0,0,11.4,,0,,49884
 spare_trial_fast,bf6e145,metal-only eco trial sign-off (trg_fast; twelve checks),0,0,9.3,,0,,50166
+release_1_3,fa37be8,release (trg),0,0,10.8,0,0,7451,48042
+release_1_3_eco,fa37be8,release (trg_eco),0,0,11.3,0,0,7674,49884
+release_1_3_fast,fa37be8,release (trg_fast),0,0,9.4,0,0,7575,50166

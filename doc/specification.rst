@@ -248,7 +248,9 @@ can be reset alone.
 A reset of the core domain alone disarms the unit and clears the sequencer, the
 capture pointers and the configuration. The SRAM contents stay but count as
 empty. The SRAM clock gate is open during the reset, so the wrapper holds the
-macro's chip and write enables low while the core reset is asserted. While the
+macro's chip and write enables low from the edge on which the core domain
+enters reset until the column's own reset, one edge later, has cleared the
+capture state. No entry is written from that edge on. While the
 reset lasts, taps are ignored, ``trig_out`` is low and the ring node answers
 requests for this unit with ``NOT_READY`` while it keeps forwarding other
 frames. The core's reset indication to the ring domain is stretched to 21 core

@@ -2,6 +2,7 @@ module trg_capture
   import trg_pkg::*;
 (
   input  logic                        clock,
+  input  logic                        core_reset,
   input  logic                        reset,
   input  logic                        scan_en,
 
@@ -137,8 +138,11 @@ module trg_capture
   assign memory_address = write_enable ? write_pointer : read_address;
 
   // the trigger flag bypasses the entry register because the flagged entry is written in the cycle in which the trigger is high
+  // the macro is held from the edge on which the core domain enters reset, one edge before the column's own reset,
+  // until that reset has cleared write_enable, so that no entry is written while the unit goes into reset
   trg_sram memory (
     .clock(entry_clock),
+    .hold(core_reset | reset),
     .enable(write_enable | read_enable),
     .write(write_enable),
     .address(memory_address),

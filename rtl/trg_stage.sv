@@ -214,6 +214,7 @@ module trg_stage
 
   trg_capture capture (
     .clock(clock),
+    .core_reset(core_reset),
     .reset(stage_reset),
     .scan_en(scan_en),
     .window(window),

@@ -141,7 +141,7 @@ Clocks and resets
      - 100 MHz from the tester
    * - ``core_rst_n``
      - core-domain reset, active low, asynchronous
-     - at least two core cycles
+     - always taken when low across two rising edges of ``core_clk``, taken or missed as a whole when low across one
      -
    * - ``ring_rst_n``
      - ring-domain reset, active low, asynchronous
@@ -201,16 +201,16 @@ registers and 111 of them spare flip-flops, and the ring tree 173, with 89
 port registers and 2 spares. The SRAMs hang on
 the core tree and are not counted here.
 
-Each reset is synchronized inside the unit and may be asserted alone. A core
-reset shorter than two core cycles may be missed as a whole.
+Each reset is synchronized inside the unit and may be asserted alone.
 
 A reset of the core domain alone disarms the unit and clears the sequencer,
 the stages' pointers and entry counts and every core register, and
 ``trig_out`` stays low. The SRAM contents stay in place but count as empty.
-During the reset and for 21 core cycles after it, the ring node
-answers every request for the unit with ``NOT_READY`` and forwards all other
-frames, so the rest of the ring works on. The chip must then write the unit's
-configuration again before arming it.
+From 3 ring cycles after ``core_rst_n`` is first sampled low until 21 core
+cycles after the reset ends, the ring node answers every request for the unit
+with ``NOT_READY``. It forwards all other frames throughout, so the rest of the
+ring works on. The chip must then write the unit's configuration again before
+arming it.
 
 A reset of the ring domain alone holds ``ring_out_valid`` low and drops any
 frame passing through the unit, together with a held request and its

@@ -174,7 +174,8 @@ sets every stage capturing with an empty buffer (write pointer and entry count
 0), and opens the stages' clock gates. It also clears every stage's freeze
 count and frozen state, so a re-arm while stages still count towards their
 freeze abandons the snapshot of the earlier trigger, and every stage captures
-afresh.
+afresh. A stage that is capturing still writes the entry due on edge ``E``, at
+its old write pointer.
 
 The pipeline registers keep old values while the unit is disarmed, so fresh
 data reach each point of the pipeline only some cycles after ``E``:
@@ -233,8 +234,9 @@ The stages take the trigger from a copy of the trigger register, loaded on the
 same edge, so they see it in the cycle in which ``trig_out`` is high. Stage ``s`` then writes ``POST_TRIGGER.count + STAGE_CONFIG.offset``
 more entries and freezes. A frozen stage writes nothing until it is armed
 again. A stage that is still counting towards its freeze when the unit is
-disarmed stops at the disarm and does not report frozen. A stage that froze
-earlier goes on reporting frozen after a disarm. In the frozen buffer, with depth 0 for the newest entry:
+disarmed stops at the disarm and does not report frozen. This holds also
+when its last entry before the freeze is the write on edge ``E``. A stage that
+froze earlier goes on reporting frozen after a disarm. In the frozen buffer, with depth 0 for the newest entry:
 
 - the entry with the trigger flag lies at depth ``count + offset_s``;
 - the entry of the tap of stage ``s`` that took part in the trigger (sampled on
@@ -250,9 +252,11 @@ Snapshot readout
 Entries are read by depth, one 32-bit word per ring read, at address
 ``0x8000 + 0x400 * s + 4 * depth + word`` (word 0 holds bits ``[31:0]``).
 ``STAGE_STATUS.entries`` gives how many entries were written since arming, up
-to 256. A depth at or beyond that count holds an entry from before arming. A
-read of a stage that is capturing is answered at once with status
-``CAPTURING`` and data 0, so capture never loses a cycle.
+to 256. A depth at or beyond that count holds an entry from before arming.
+Depth ``d`` reads place (write pointer - 1 - ``d``) mod 256, and the write
+pointer restarts at 0 on arming and on a core reset. A read of a stage that is
+capturing is answered with status ``CAPTURING`` and data 0, without an SRAM
+read, so capture never loses a cycle.
 
 Ring
 ----
@@ -280,7 +284,8 @@ cycle with valid at 0 is idle.
 
 The data word holds the write data of a write request and the read data of a
 read response whose status is ``OK``. It is 0 in every other frame that the
-unit makes.
+unit makes. The data word of a read request is ignored, and so are the other
+bits of an idle cycle.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -338,11 +343,12 @@ the way, which tells the units apart. Responses from different units can
 arrive in any order, since a unit in reset answers at once while another waits
 for its core domain and for a gap.
 
-A held request's response goes into the first gap of two or more idle cycles
-on ``ring_in``: its header leaves in the first idle cycle of the gap and its
-data word in the second. The node sees both cycles of a gap before it commits
-the first, so a gap of one idle cycle is never used. The node holds one
-request at a time and is free again once that response has left.
+A held request's response goes into the first two consecutive idle cycles on
+``ring_in`` after its result is back: its header leaves in the first of them
+and its data word in the second. The node sees both cycles of a gap before it
+commits the first, so a gap of one idle cycle is never used. The node holds one
+request at a time and is free again once that response has left. A request
+whose header directly follows that gap is taken.
 
 Registers
 ---------
@@ -434,21 +440,27 @@ takes precedence over ``ARMED``.
 Resets
 ------
 
-Both resets are active low. A reset must hold its pin low across at least one
-rising edge of its own clock. The resets enter their domains through two-flop
-synchronizers, so a domain leaves reset on the second rising edge of its clock
-after the edge that first samples its reset pin high, and the first transfer
-that it takes is the one sampled on that edge. All registers are reset
-synchronously, and the SRAM contents are never cleared.
+Both resets are active low. ``ring_rst_n`` must be held low across at least
+one rising edge of ``ring_clk``. ``core_rst_n`` low across one rising edge of
+``core_clk`` is taken or missed as a whole, by both domains. Low across two
+rising edges, it is always taken. The resets enter their domains through
+two-flop synchronizers. A domain enters reset on the second rising edge of its
+clock after the edge that first samples its reset pin low. It leaves reset on
+the second rising edge of its clock after the edge that first samples its
+reset pin high, and the first transfer that it takes is the one sampled on
+that edge. All registers are reset synchronously, and the SRAM contents are
+never cleared.
 
 A reset of the core domain alone disarms the unit and clears the sequencer,
 the stages' pointers and entry counts, and every register. The SRAM contents
-stay in place but count as empty (``entries`` is 0). While it lasts, and for
-at least 21 core cycles after it ends, the ring node answers every request
-addressed to the unit with ``NOT_READY`` and goes on forwarding other frames.
-``trig_out`` is low. A request whose header is on ``ring_in`` 10 or more ring
-cycles after ``core_rst_n`` is first sampled high is never answered
-``NOT_READY``.
+stay in place but count as empty (``entries`` is 0). From the edge on which
+the domain enters reset, ``trig_out`` is low and no entry is written. The ring
+node goes on forwarding other frames. A request whose header is on ``ring_in``
+3 or more ring cycles after ``core_rst_n`` is first sampled low is answered
+``NOT_READY``, until at least 21 core cycles after the reset ends. One taken
+earlier is a held request (below). A request whose header is on ``ring_in`` 10
+or more ring cycles after ``core_rst_n`` is first sampled high is never
+answered ``NOT_READY``.
 
 A reset of the ring domain alone keeps ``ring_out_valid`` low, drops any
 partial frame, and drops a held request and its response. A request that the
@@ -471,7 +483,7 @@ Where requests meet
    * - case
      - outcome
    * - snapshot read of a stage that is capturing
-     - ``CAPTURING`` at once, data 0; capture goes on
+     - ``CAPTURING`` with data 0, without an SRAM read; capture goes on
    * - snapshot read of a frozen stage while the unit is still armed
      - ``OK`` with the entry
    * - second request while the node holds one
@@ -495,4 +507,4 @@ Where requests meet
    * - request held when a reset starts
      - answered at most once, as described under Resets
    * - response ready while frames pass
-     - it waits for the first gap of two idle cycles on ``ring_in``
+     - it waits for the first two consecutive idle cycles on ``ring_in``

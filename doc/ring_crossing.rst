@@ -97,13 +97,15 @@ waits for ``access_done`` is issued after that access completes.
 Latency
 ^^^^^^^
 
-With an idle ring and an engine that answers within a few core cycles, the
-response header is on ``ring_out`` 8 or 9 ring cycles after the request header
-was on ``ring_in``. The path is the input register and the data word (two ring
-cycles), ``u_request_sync`` and the issue (three core cycles), the engine,
-``u_response_sync`` and the result capture (three ring cycles), and the gap
-decision and output register (two ring cycles). A busy ring adds the wait for
-a gap of two idle cycles.
+With an idle ring, the response header of every held request is on
+``ring_out`` 8 or 9 ring cycles after the request header was on ``ring_in``.
+This holds for refusals (``CAPTURING``, ``ARMED``, ``BAD_REQUEST`` for an
+address) and snapshot reads alike, because the engine answers each after the
+same fixed number of core cycles. The path is the input register and the data
+word (two ring cycles), ``u_request_sync`` and the issue (three core cycles),
+the engine, ``u_response_sync`` and the result capture (three ring cycles), and
+the gap decision and output register (two ring cycles). A busy ring adds the
+wait for a gap of two idle cycles.
 
 Resets
 ------
@@ -140,10 +142,16 @@ Core reset alone
 The bridge drops its access state (``busy``, ``discard``, the access
 registers), and the engine clears on the same reset. The ring goes on
 forwarding and answers every request addressed to the unit with
-``NOT_READY`` while it sees ``core_not_ready``. A held request that has no
-result yet is answered with ``NOT_READY`` in the next gap. A result that
-reached the ring before ``core_not_ready`` is sent as it is, and a toggle
-change that arrives after it is ignored.
+``NOT_READY`` while it sees ``core_not_ready``. It sees it for a header on
+``ring_in`` 3 or more ring cycles after ``core_rst_n`` is first sampled low on
+core edge ``q0``: two core edges to ``core_not_ready``, 0.9 ns on the crossing
+path, then up to one ring cycle, the two synchronizer stages and one ring edge
+lost to metastability, less the ring cycle in which the header waits in the
+input register (1.8 + 0.9 + 12 - 4 = 10.7 ns, about 2.7 ring cycles at
+0.909 ns). A held request that has no result yet is answered with
+``NOT_READY`` in the next gap. A result that reached the ring before
+``core_not_ready`` is sent as it is, and a toggle change that arrives after it
+is ignored.
 
 ``response_toggle`` and the result registers are cleared by the ring clear
 only, never by the core reset. A toggle that moved back on a core reset could

@@ -260,9 +260,10 @@ unit supports (0.714 ns) that is 15.0 ns, which covers a ring cycle, the two
 synchronizer stages and the crossing bound (Ring crossing, section Resets).
 The stretch must also stay under about 24 core cycles at 0.909 ns, so that a
 request that arrives 10 ring cycles after the reset pin is first sampled high
-is never refused (Interface, section Resets). A core reset shorter than two core cycles may be missed as a whole,
-because the core's synchronizer can sample it during a transition. It is then
-missed by both domains, since the ring sees only the core's synchronized reset.
+is never refused (Interface, section Resets). A core reset pin that is low
+across only one core edge can be sampled during a transition and missed. It is
+then missed by both domains, since the ring sees only the core's synchronized
+reset.
 
 A reset of the ring domain alone holds ``ring_out_valid`` low and drops any
 partial frame and any held request. The core domain keeps its configuration,

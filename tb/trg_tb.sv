@@ -1698,6 +1698,112 @@ module trg_tb;
     end
   endtask
 
+  // window word 0 of stage s carries the edge that samples the tap, with s in bits 31:28
+  function automatic logic [31:0] stamp(longint tap_edge, int s);
+    return 32'(tap_edge) ^ (32'(s) << 28);
+  endfunction
+
+  function automatic tap_t stamped_tap(longint tap_edge);
+    tap_t tap;
+    tap = '0;
+    tap.valid = '1;
+    for (int s = 0; s < STAGES; s++) tap.window[256 * s +: 32] = stamp(tap_edge, s);
+    return tap;
+  endfunction
+
+  task automatic stamp_taps(longint first_edge, longint last_edge);
+    for (longint tap_edge = first_edge; tap_edge <= last_edge; tap_edge++) inject(tap_edge, stamped_tap(tap_edge));
+  endtask
+
+  // the pin is sampled low on edges first_edge to first_edge + edges - 1. It changes after a rising edge,
+  // because a change on the falling edge races the bench's edge count.
+  task automatic reset_core_on(longint first_edge, int edges);
+    @(posedge core_clk);
+    while (log.core_edge < first_edge - 2) @(posedge core_clk);
+    if (log.core_edge != first_edge - 2) log.fail($sformatf("core reset for edge %0d comes too late", first_edge));
+    core_rst_driven = 1'b0;
+    repeat (edges) @(posedge core_clk);
+    core_rst_driven = 1'b1;
+  endtask
+
+  // word 0 of the place written on write_edge, read after a core reset has set the write pointer to 0. The
+  // first write after arming is on edge E + 3, to place 0.
+  task automatic check_place(int s, longint arm_edge, longint write_edge, int edges);
+    logic [31:0] result;
+    logic [31:0] expected;
+    string length;
+    int depth;
+    depth = BUFFER_DEPTH - 1 - model.wrap(write_edge - arm_edge - 3, BUFFER_DEPTH);
+    expected = stamp(write_edge - 2, s);
+    read_register(snapshot_address(s, depth, 0), result);
+    length = $sformatf("%0d edge", edges);
+    if (edges > 1) length = {length, "s"};
+    if (result !== expected) begin
+      log.fail($sformatf("stage %0d depth %0d reads 0x%08h, expected 0x%08h, after a core reset of %s",
+                         s, depth, result, expected, length));
+    end
+  endtask
+
+  // one arming over stamped taps, and a core reset whose pin is first sampled low lag edges after the
+  // trigger. Level 0 matches on every edge from E + 37, so the trigger on edge E + 36 + N gives the arming edge E.
+  task automatic reset_while_capturing(int post_count, int offsets [STAGES], int lag, int edges);
+    logic [31:0] result;
+    int prescale;
+    longint trigger_edge;
+    longint arm_edge;
+    longint first_low;
+    longint last_write;
+    int seen;
+
+    prescale = 300;
+    set_level(0, 0, 0, prescale);
+    write_register(ADDR_SEQUENCE, 0);
+    write_register(ADDR_POST_TRIGGER, post_count);
+    for (int s = 0; s < STAGES; s++) set_stage(s, 0, offsets[s], 0, 1, 2);
+
+    seen = trigger_edges.size();
+    stamp_taps(log.core_edge + 4, log.core_edge + 1200);
+    arm();
+    wait_trigger(600);
+    if (trigger_edges.size() == seen) return;
+    trigger_edge = trigger_edges[$];
+    arm_edge = trigger_edge - ARM_BLIND_CYCLES - prescale;
+
+    first_low = trigger_edge + lag;
+    reset_core_on(first_low, edges);
+    ring_cycles(12);
+    read_register(ADDR_STATUS, result);
+
+    // newest entry and the two places after it
+    for (int s = 0; s < STAGES; s++) begin
+      // the last write falls on the edge before the core enters reset, or on the stage's freeze
+      last_write = first_low + 1;
+      if (trigger_edge + 1 + post_count + offsets[s] < last_write) last_write = trigger_edge + 1 + post_count + offsets[s];
+      check_place(s, arm_edge, last_write, edges);
+      check_place(s, arm_edge, last_write - 255, edges);
+      check_place(s, arm_edge, last_write - 254, edges);
+    end
+  endtask
+
+  // the buffers keep their entries through a core reset while stages capture
+  task automatic run_reset_capture();
+    int offsets [STAGES];
+    allow_free_triggers = 1'b1;
+
+    // every stage capturing with a wrapped buffer
+    offsets = '{31, 31, 31, 31, 31, 31, 31, 31};
+    reset_while_capturing(255, offsets, 3, 1);
+    reset_while_capturing(255, offsets, 120, 2);
+    reset_while_capturing(255, offsets, 270, 3);
+
+    // stages 0, 2 and 6 frozen, stage 3 freezing on the edge before the core enters reset, and stages 4 and 7
+    // due to freeze on the edges that the reset takes
+    offsets = '{0, 31, 6, 12, 13, 31, 10, 14};
+    reset_while_capturing(8, offsets, 20, 1);
+    reset_while_capturing(8, offsets, 20, 2);
+    allow_free_triggers = 1'b0;
+  endtask
+
   initial begin
     log = new("workload");
     fork
@@ -1745,6 +1851,7 @@ module trg_tb;
       "disarm_trigger": run_disarm_trigger();
       "random": run_random();
       "prescale_wrap": run_prescale_wrap();
+      "reset_capture": run_reset_capture();
       default: log.fail("unknown test");
     endcase
     ring_cycles(40);

@@ -1,5 +1,5 @@
 SIM_DIR ?= build/sim
-SIM_TESTS ?= workload rearm freeze registers ring_gaps core_reset resets compare prescale disarm_trigger random
+SIM_TESTS ?= workload rearm freeze registers ring_gaps core_reset resets compare prescale disarm_trigger random reset_capture
 SIM_LONG_TESTS ?= prescale_wrap
 SIM_RING_DIR ?= build/sim_ring
 SIM_RING_TESTS ?= same_address core_resets ring_resets

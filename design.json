@@ -64,7 +64,8 @@
       "+test=compare",
       "+test=prescale",
       "+test=disarm_trigger",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_capture"
     ],
     "timescale": "1ns/1ps"
   },

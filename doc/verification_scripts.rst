@@ -155,7 +155,7 @@ netlist is written.
 Testbench runs on the RTL only
 ------------------------------
 
-The sign-off command runs the eleven runs of the self-checking testbench
+The sign-off command runs the twelve runs of the self-checking testbench
 (``tb/trg_tb.sv``, the plusargs in ``design.json``) on the RTL and on the
 netlists. Three more benches, and two sets of runs of the testbench, are run
 by the project on the RTL alone, in Verilator and in the simulator, because
@@ -205,8 +205,10 @@ and its data word, cut in the third cycle, is recorded as a cut header. From
 the third cycle ``ring_out_valid`` must stay low and every record of the node
 is dropped (Design review, finding 17; runs/node_checker.rst).
 
-``make sim`` runs the eleven runs and the first two of these in both
+``make sim`` runs the twelve runs and the first two of these in both
 simulators, and ``make ci`` runs those two, ``sim-sweep`` and
 ``sim-node-faults`` in the simulator. The speed grade's
-sign-off runs the eleven runs with ``+period_ns=0.714`` (``design_fast.json``). Each was seen to fail on copies of
-the RTL broken at the point that it checks (runs/bench_ring_prescale.rst).
+sign-off runs the twelve runs with ``+period_ns=0.714`` (``design_fast.json``).
+Each was seen to fail on copies of the RTL broken at the point that it checks
+(runs/bench_ring_prescale.rst), and ``+test=reset_capture`` on the RTL before
+the SRAM hold in reset (runs/core_reset_sram.rst).

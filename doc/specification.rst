@@ -702,8 +702,9 @@ Once a level's base layers are made, a functional fix can change only metal:
 the same cells in the same places, fill included, with new wires and vias on
 M1 to M7. The pins, the outline and the supply grid on M8 and M9 stay as they
 are. Every level therefore carries islands of spare cells in its base layers,
-and the first functional change after release 1.3 is made as a metal-only ECO
-on them.
+so that a functional change after its base layers are made can be a metal-only
+ECO on them. A change that comes before then, such as the SRAM hold in reset
+of release 1.4, goes into a new layout run of each level.
 
 Spares are cells of the layout, not of the RTL. They are created after the
 first global placement, before the chains are stitched and the trees are built.
@@ -883,9 +884,12 @@ The RTL is frozen from commit c768cc7, and the outline with it. From there
 the die of 200.016 x 127.440 um, at most 25,491 um2, is a target like the
 others. A change to ``rtl/`` after the freeze needs a reason from a sign-off
 or flow report, a review finding or a failing test, and its commit message
-names that reason. The one change since, at 704d34d, stretches the core reset
-indication to 21 core cycles for the speed grade (Design review, section Speed
-grade, finding 13).
+names that reason. Two changes have been made since. At 704d34d the core reset
+indication is stretched to 21 core cycles for the speed grade (Design review,
+section Speed grade, finding 13). At d61b15d every SRAM is held from the edge
+on which the core domain enters reset, because a core reset while stages
+captured wrote each capturing stage's buffer on two edges of the reset
+(``+test=reset_capture``, runs/core_reset_sram.rst).
 
 Targets
 -------

@@ -836,8 +836,8 @@ The scan check and the shift simulation run on the ECO's netlist too.
 A spare within reach still costs wire and gate delay. One spare inverter pair
 on the worst path of each closure class, at the distance that the nearest
 free spares give, cost the following in the flow's timer on extracted wires
-(runs/spare_trials.rst). The slack that a metal-only fix may use is the
-class's worst setup slack at SS less that cost.
+of the release 1.3 layouts (runs/spare_trials.rst). The slack that a
+metal-only fix may use is the class's worst setup slack at SS less that cost.
 
 .. list-table:: Cost of one spare inverter pair and the setup slack left for a fix, ps
    :header-rows: 1

@@ -40,3 +40,6 @@ spare_trial_fast,bf6e145,metal-only eco trial sign-off (trg_fast; twelve checks)
 release_1_3,fa37be8,release (trg),0,0,10.8,0,0,7451,48042
 release_1_3_eco,fa37be8,release (trg_eco),0,0,11.3,0,0,7674,49884
 release_1_3_fast,fa37be8,release (trg_fast),0,0,9.4,0,0,7575,50166
+record_e86f039,e86f039,record sign-off (trg),0,0,8.3,0,0,7467,48269
+record_e86f039_eco,e86f039,record sign-off (trg_eco),0,0,14.2,0,0,7694,50192
+record_e86f039_fast,e86f039,record sign-off (trg_fast),0,0,8.2,0,0,7572,49899

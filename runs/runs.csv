@@ -43,3 +43,6 @@ release_1_3_fast,fa37be8,release (trg_fast),0,0,9.4,0,0,7575,50166
 record_e86f039,e86f039,record sign-off (trg),0,0,8.3,0,0,7467,48269
 record_e86f039_eco,e86f039,record sign-off (trg_eco),0,0,14.2,0,0,7694,50192
 record_e86f039_fast,e86f039,record sign-off (trg_fast),0,0,8.2,0,0,7572,49899
+release_1_4,6b5eebd,release (trg),0,0,8.3,0,0,7467,48269
+release_1_4_eco,6b5eebd,release (trg_eco),0,0,14.2,0,0,7694,50192
+release_1_4_fast,6b5eebd,release (trg_fast),0,0,8.2,0,0,7572,49899

@@ -152,7 +152,7 @@ Both clocks and both resets enter at the centre of the north edge. Each clock
 has its own tree inside the unit. The chip balances its own registers on the
 unit's taps, ``trig_out`` and ring links against the mean insertion delay
 below, because the port budgets count from that mean. The figures come from
-``make clock-report`` in the release run of commit fa37be8 (release 1.3), on
+``make clock-report`` in the release run of commit 6b5eebd (release 1.4), on
 the routed layout with extracted parasitics, one corner a session, over the
 registers clocked on the rising edge. Port registers are those that a port reaches or
 is driven from. The speed grade has its own tree (section Speed grade).
@@ -167,39 +167,39 @@ is driven from. The speed grade has its own tree (section Speed grade).
      - port registers within
    * - ``core_clk``
      - SS
-     - 258.6 ps
-     - 249.6 to 285.0 ps
-     - 14.1 ps of the mean
+     - 274.4 ps
+     - 258.2 to 301.5 ps
+     - 15.9 ps of the mean
    * - ``core_clk``
      - TT
-     - 191.4 ps
-     - 185.1 to 210.9 ps
-     - 7.3 ps
+     - 201.4 ps
+     - 191.6 to 221.7 ps
+     - 9.5 ps
    * - ``core_clk``
      - FF
-     - 153.5 ps
-     - 146.2 to 170.1 ps
-     - 5.9 ps
+     - 160.0 ps
+     - 151.9 to 178.5 ps
+     - 7.9 ps
    * - ``ring_clk``
      - SS
-     - 75.5 ps
-     - 74.9 to 76.0 ps
-     - 0.6 ps
+     - 76.3 ps
+     - 75.6 to 77.1 ps
+     - 0.8 ps
    * - ``ring_clk``
      - TT
-     - 55.0 ps
-     - 54.4 to 55.6 ps
-     - 0.6 ps
+     - 55.4 ps
+     - 54.7 to 56.2 ps
+     - 0.8 ps
    * - ``ring_clk``
      - FF
-     - 43.4 ps
-     - 42.8 to 44.1 ps
-     - 0.6 ps
+     - 43.7 ps
+     - 43.0 to 44.6 ps
+     - 0.8 ps
 
-The core tree has 9,215 registers on the rising edge, 2,316 of them port
-registers and 111 of them spare flip-flops, and the ring tree 173, with 89
-port registers and 2 spares. The SRAMs hang on
-the core tree and are not counted here.
+The core tree has 9,215 registers on the rising edge, 2,317 of them port
+registers and 111 of them spare flip-flops, and the ring tree 173, with 88
+port registers and 2 spares. The SRAMs hang on the core tree and are not
+counted here.
 
 Each reset is synchronized inside the unit and may be asserted alone.
 
@@ -293,8 +293,8 @@ section Power grid).
 The static IR drop limit of 3% is shared. The unit's grid takes 1% from the
 landings down to its cells, and the chip grid may drop 2% (12.6 mV at 0.63 V)
 from its bumps to the landings. With the four feed rows the unit's own drop is
-0.62% on ``VDD`` and 0.49% on ``VSS`` at the typical corner, for the sustained
-workload's power of 59.2 mW (release run of commit fa37be8, release 1.3).
+0.64% on ``VDD`` and 0.56% on ``VSS`` at the typical corner, for the sustained
+workload's power of 59.4 mW (release run of commit 6b5eebd, release 1.4).
 Of that power, 41.1 mW is the SRAMs', from the estimate of 5 mW for each.
 The chip should budget the unit at the 75 mW, 119 mA a rail at 0.63 V, for
 which the grid was sized.
@@ -329,9 +329,8 @@ parasitics and the merged GDS as they stand, so make rebuilds them first only
 when their sources have changed. Each target takes about ten minutes, most of
 it in writing and checking the constraint views. ``make release`` runs all
 three after the sign-off of the three levels. The figures below come from the
-views that the release run of commit fa37be8 (release 1.3) wrote, of the
-layouts with the spare-cell islands that the record run of d9dddd9 signed
-off.
+views that the release run of commit 6b5eebd (release 1.4) wrote, of the
+layouts that the record run of e86f039 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -409,26 +408,26 @@ delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing path,
      - ``core_clk``, speed grade
      - ``ring_clk``, speed grade
    * - slow
-     - 236.260, 281.140
-     - 68.241, 82.683
-     - 237.921, 283.113
-     - 68.475, 82.851
-     - 233.538, 272.735
-     - 73.814, 89.084
+     - 253.859, 295.142
+     - 69.055, 83.559
+     - 251.632, 298.256
+     - 69.572, 84.059
+     - 220.668, 261.376
+     - 71.951, 86.795
    * - typical
-     - 175.617, 207.180
-     - 50.049, 59.957
-     - 177.257, 208.425
-     - 50.108, 60.165
-     - 173.074, 203.023
-     - 53.515, 63.990
+     - 185.213, 217.461
+     - 50.489, 60.421
+     - 186.600, 216.629
+     - 50.680, 60.621
+     - 164.951, 192.552
+     - 52.031, 62.175
    * - fast
-     - 142.357, 164.609
-     - 39.698, 47.211
-     - 142.485, 166.899
-     - 39.819, 47.314
-     - 139.738, 163.298
-     - 42.395, 50.287
+     - 148.288, 171.631
+     - 39.996, 47.509
+     - 147.722, 172.637
+     - 40.088, 47.572
+     - 132.244, 155.007
+     - 41.096, 48.744
 
 The targets fail unless each constraint view gives the routed database's
 worst setup and hold slack within 1 ps, and every port except the clocks its
@@ -453,52 +452,52 @@ and every port within 0.001 ps.
      - hold, speed grade
    * - func
      - slow
-     - 139.82
-     - 34.22
-     - 135.67
-     - 38.90
-     - 7.91
-     - 40.03
+     - 135.37
+     - 31.84
+     - 116.78
+     - 33.72
+     - 21.20
+     - 40.24
    * - func
      - typical
-     - 243.69
-     - 20.42
-     - 245.76
-     - 20.44
-     - 92.51
-     - 21.39
+     - 242.31
+     - 18.93
+     - 233.76
+     - 23.14
+     - 89.88
+     - 23.75
    * - func
      - fast
-     - 292.86
-     - 11.87
-     - 292.90
-     - 10.03
-     - 127.63
-     - 11.65
+     - 292.31
+     - 9.56
+     - 282.91
+     - 14.36
+     - 125.07
+     - 12.88
    * - shift
      - slow
-     - 637.08
-     - 34.22
-     - 628.09
-     - 38.90
-     - 429.21
-     - 35.91
+     - 630.14
+     - 31.84
+     - 618.94
+     - 33.72
+     - 422.81
+     - 38.63
    * - shift
      - typical
-     - 731.52
-     - 20.42
-     - 726.88
-     - 20.44
-     - 529.31
-     - 20.47
+     - 728.98
+     - 18.93
+     - 723.14
+     - 23.14
+     - 525.21
+     - 22.49
    * - shift
      - fast
-     - 775.47
-     - 11.87
-     - 775.99
-     - 10.03
-     - 583.51
-     - 8.71
+     - 773.71
+     - 9.56
+     - 775.03
+     - 14.36
+     - 580.76
+     - 9.55
 
 ``make test-check-sdc-views`` shows the check failing on a copy of
 ``trg_func_slow.sdc`` whose tap budget is 5 ps later, for each level. The
@@ -507,8 +506,8 @@ more delay than OpenSTA on the same tables (an ``AO32x1`` arc of a crossing
 path, 58.2 against 52.8 ps). The views of mode ``shift``, whose worst paths are
 such crossings, then missed the database by 1.8 to 8.0 ps, so they are now
 written in OpenROAD. These figures differ from the sign-off command's by its
-own extraction (setup of mode ``func`` at SS: 147.1 ps for the frozen design
-and 11.8 ps for the speed grade).
+own extraction (setup of mode ``func`` at SS: 141.7 ps for the frozen design
+and 20.5 ps for the speed grade).
 
 The targets also fail unless the abstract agrees with the routed DEF in size
 and in the name, direction, layer and shape of every pin, every signal pin
@@ -569,7 +568,7 @@ the ring lasts 21 core cycles in every level (Ring crossing, section Resets),
 so a request 10 ring cycles after ``core_rst_n`` is first sampled high is
 answered normally at both clocks.
 
-.. list-table:: Clock insertion of the speed grade, release run of fa37be8
+.. list-table:: Clock insertion of the speed grade, release run of 6b5eebd
    :header-rows: 1
 
    * - clock
@@ -579,34 +578,34 @@ answered normally at both clocks.
      - port registers within
    * - ``core_clk``
      - SS
-     - 253.1 ps
-     - 241.9 to 283.1 ps
-     - 8.9 ps of the mean
+     - 241.0 ps
+     - 227.5 to 274.7 ps
+     - 13.4 ps of the mean
    * - ``core_clk``
      - TT
-     - 188.1 ps
-     - 180.4 to 210.9 ps
-     - 7.0 ps
+     - 178.7 ps
+     - 168.7 to 203.5 ps
+     - 10.0 ps
    * - ``core_clk``
      - FF
-     - 151.5 ps
-     - 144.9 to 171.3 ps
-     - 7.3 ps
+     - 143.6 ps
+     - 135.6 to 163.9 ps
+     - 8.0 ps
    * - ``ring_clk``
      - SS
-     - 81.5 ps
-     - 80.9 to 82.1 ps
-     - 0.5 ps
+     - 79.4 ps
+     - 78.8 to 80.4 ps
+     - 0.9 ps
    * - ``ring_clk``
      - TT
-     - 58.7 ps
-     - 58.3 to 59.4 ps
-     - 0.4 ps
+     - 57.1 ps
+     - 56.4 to 58.0 ps
+     - 0.9 ps
    * - ``ring_clk``
      - FF
-     - 46.3 ps
-     - 45.9 to 47.0 ps
-     - 0.5 ps
+     - 44.9 ps
+     - 44.1 to 45.8 ps
+     - 0.9 ps
 
 The bound on the port registers is 35.7 ps, 5% of the period. The grade's
 clock gates are LVT, so its gated and free branches scale alike between
@@ -614,10 +613,9 @@ corners.
 
 The grade draws 75.1 mW on the sustained workload at TT, of which 52.3 mW are
 the SRAMs' at the estimate of 6.4 mW each, and the chip should budget it at
-1.27 times the figure of ``trg``. Its grid and supply pins are those of
-``trg``, and with the same four feed rows the unit's own drop is 1.03% on
-``VDD`` and 0.55% on ``VSS``. On ``VDD`` that is 0.03 points over the unit's
-1% share, in the rows at the core's west edge that the first ``VDD`` strap on
-M9 (x = 10.26 um) feeds sideways. Until the unit's grid is mended there, the
-chip grid has 1.97% rather than 2% above the grade. With the straps of
-release 1.0, every 10.8 um, the drop was 1.31% on ``VDD``.
+1.26 times the figure of ``trg``. Its grid and supply pins are those of
+``trg``, and with the same four feed rows the unit's own drop is 0.95% on
+``VDD`` and 0.62% on ``VSS``, within the unit's 1% share. The worst nodes lie
+in the rows at the core's west edge that the first ``VDD`` strap on M9
+(x = 10.26 um) feeds sideways, where the margin is 0.05 points. With the
+straps of release 1.0, every 10.8 um, the drop was 1.31% on ``VDD``.

@@ -5,8 +5,8 @@ A core reset while stages captured wrote every capturing stage's SRAM on two
 edges of the reset. The runs below were made on the RTL of release 1.3
 (commit 4d89f9e, unchanged since 704d34d) and on the mended RTL of d61b15d,
 with the testbench case of 0c17599, and the three levels were laid out again
-and signed off in the record run of the commit named under Sign-off. "Both
-simulators" is Verilator and the team's simulator.
+and signed off in the record run of the commit named under Layouts and
+sign-off. "Both simulators" is Verilator and the team's simulator.
 
 The fault
 ---------
